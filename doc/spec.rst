@@ -454,7 +454,9 @@ rises. An L1A that finds less than one full event of unreserved room reserves fi
 gives an event of header and trailer with the overflow flag, and is counted. L1As wait in a
 queue of eight. A queue overflow is counted and gives an overflow event when room returns.
 BUSY is also high while more than four L1As wait in the queue, while a missed L1A waits for
-room, and while the core is in reset or the trigger path is not running.
+room, and while the core is in reset or the trigger path is not running. The crossing domain
+leaves its reset after the core, and no L1A is taken before it does, so after a core reset
+BUSY stays high until the BX counter reaches the core with a value other than 0.
 
 Host port
 ---------

@@ -87,8 +87,15 @@ module tf_eth_engine
   source_t     tx_source;
   logic [10:0] tx_length;
 
-  assign tx_frame = '{kind: tx_kind, source: tx_source, dst_mac: peer_mac, dst_ip: peer_ip,
-                      dst_port: peer_port, length: tx_length, icmp_checksum: icmp_checksum};
+  always_comb begin
+    tx_frame.kind          = tx_kind;
+    tx_frame.source        = tx_source;
+    tx_frame.dst_mac       = peer_mac;
+    tx_frame.dst_ip        = peer_ip;
+    tx_frame.dst_port      = peer_port;
+    tx_frame.length        = tx_length;
+    tx_frame.icmp_checksum = icmp_checksum;
+  end
 
   // operation in progress
   logic [8:0]  read_pointer, write_pointer, operation_index;
@@ -286,7 +293,7 @@ module tf_eth_engine
                   last_valid    <= 1'b0;
                   write_pointer <= request_malformed ? 9'd2 : 9'd1;
                   writing       <= 1'b0;
-                  state         <= request_malformed ? FINISH : OPERATION;
+                  state         <= state_t'(request_malformed ? FINISH : OPERATION);
                   if (request_malformed) count_malformed <= 1'b1;
                 end
               end

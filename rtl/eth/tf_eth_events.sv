@@ -4,7 +4,9 @@
 // the longest event of that header. Otherwise, or when no complete event is waiting, the frame
 // goes out. The event format is followed word by word so the trailer can be checked. The
 // tracker sits outside the Ethernet reset, so an event cut by a reset is taken to its end
-// and dropped, and the next frame starts on a header.
+// and dropped, and the next frame starts on a header. The pop leaves from a register, a cycle
+// after the word was taken here, so a word taken just before a reset is popped in its first
+// cycle.
 module tf_eth_events
   import tf_eth_pkg::*;
 (
@@ -15,7 +17,7 @@ module tf_eth_events
   input  logic [31:0] event_ip,
   input  logic [15:0] event_port,
 
-  // derandomizer, at most one word every second cycle
+  // derandomizer, its outputs updated by the edge that takes a pop
   input  logic [12:0] event_words,
   input  logic [15:0] event_data,
   output logic        event_pop,
@@ -54,6 +56,7 @@ module tf_eth_events
 
   state_t      state;
   logic [9:0]  fill, room;   // event words in the frame, and words still free
+  logic [7:0]  room_for;     // room for the longest event of each crossing count
   logic [15:0] high_half, frame_sequence;
   (* no_rw_check *)
   logic [31:0] event_ram [512];  // never written while a frame is read out
@@ -66,40 +69,32 @@ module tf_eth_events
     state           = COLLECT;
     fill            = '0;
     room            = 10'(EVENT_WORDS);
+    room_for        = '1;
     frame_sequence  = '0;
     tx_request      = 1'b0;
     count_error     = 1'b0;
     count_abandoned = 1'b0;
   end
 
+  // Room for the longest event of each crossing count (4 header words, 28 per crossing and the
+  // trailer), a cycle behind the room. No word is taken in the cycle after a take, so the
+  // flags are current when used. After a reset or a sent frame they lag while the frame is
+  // empty, which only delays the next event.
+  always_ff @(posedge clk) begin
+    for (int n = 0; n < 8; n++) room_for[n] <= 10'(5 + 28 * n) <= room;
+  end
+
   // what the word at the read pointer allows
-  logic       ready, header_ok, fits, take, send;
-  logic [7:0] longest;
+  logic ready, header_ok, fits, take, send;
 
   assign ready     = event_words != '0 && !popped;
   assign header_ok = event_data[15:8] == 8'hF1;
-
-  // longest event of a header: 4 header words, 28 per crossing, the trailer
-  always_comb begin
-    unique case (event_data[2:0])
-      3'd0: longest = 8'd5;
-      3'd1: longest = 8'd33;
-      3'd2: longest = 8'd61;
-      3'd3: longest = 8'd89;
-      3'd4: longest = 8'd117;
-      3'd5: longest = 8'd145;
-      3'd6: longest = 8'd173;
-      3'd7: longest = 8'd201;
-    endcase
-    if (event_data[5] || event_data[4]) longest = 8'd5;
-  end
-
-  assign fits      = 10'(longest) <= room;
+  assign fits      = event_data[5] || event_data[4] ? room_for[0] : room_for[event_data[2:0]];
   assign take      = !rst && state == COLLECT && ready
                   && (phase != OUTSIDE || (enable && (!header_ok || fits)));
   assign send      = !rst && state == COLLECT && phase == OUTSIDE && !popped && fill != '0
                   && (event_words == '0 || !enable || (header_ok && !fits));
-  assign event_pop = take;
+  assign event_pop = popped;
 
   // tracker
   logic keep;
@@ -129,7 +124,7 @@ module tf_eth_events
         end
         HEADER: begin
           header_left <= header_left - 2'd1;
-          if (header_left == 2'd1) phase <= crossings_left != '0 ? VALID_PATTERN : TRAILER;
+          if (header_left == 2'd1) phase <= phase_t'(crossings_left != '0 ? VALID_PATTERN : TRAILER);
         end
         VALID_PATTERN: begin
           body_left <= suppressed ? {ones({event_data[15:13], event_data[9:0]}), 1'b0} : 5'd26;
@@ -143,7 +138,7 @@ module tf_eth_events
         end
         BODY: begin
           body_left <= body_left - 5'd1;
-          if (body_left == 5'd1) phase <= crossings_left == '0 ? TRAILER : VALID_PATTERN;
+          if (body_left == 5'd1) phase <= phase_t'(crossings_left == '0 ? TRAILER : VALID_PATTERN);
         end
         TRAILER: begin
           phase       <= OUTSIDE;
@@ -156,8 +151,15 @@ module tf_eth_events
   end
 
   // The transmitter takes the destination when the frame starts.
-  assign tx_frame = '{kind: KIND_UDP, source: SOURCE_EVENT, dst_mac: event_mac, dst_ip: event_ip,
-                      dst_port: event_port, length: 11'd4 + {fill, 1'b0}, icmp_checksum: '0};
+  always_comb begin
+    tx_frame.kind          = KIND_UDP;
+    tx_frame.source        = SOURCE_EVENT;
+    tx_frame.dst_mac       = event_mac;
+    tx_frame.dst_ip        = event_ip;
+    tx_frame.dst_port      = event_port;
+    tx_frame.length        = 11'd4 + {fill, 1'b0};
+    tx_frame.icmp_checksum = '0;
+  end
 
   // frame
   logic        ram_write;
@@ -219,7 +221,7 @@ module tf_eth_events
         end
         HEADER_WORD: begin
           frame_sequence <= frame_sequence + 16'd1;
-          state          <= fill[0] ? FLUSH : SEND;
+          state          <= state_t'(fill[0] ? FLUSH : SEND);
         end
         FLUSH: begin
           state <= SEND;

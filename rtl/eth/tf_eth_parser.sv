@@ -270,7 +270,7 @@ module tf_eth_parser
           request_state <= REQUEST_ADDRESS;
         end
         REQUEST_ADDRESS: begin
-          request_state <= request_writing ? REQUEST_DATA : REQUEST_OP;
+          request_state <= request_state_t'(request_writing ? REQUEST_DATA : REQUEST_OP);
         end
         REQUEST_DATA: begin
           request_remaining <= request_remaining - 12'd1;

@@ -137,7 +137,7 @@ module tf_eth_tx
           end
         end
         PREAMBLE: begin
-          symbol0 <= count == 11'd7 ? SYMBOL_SFD : SYMBOL_PREAMBLE;
+          symbol0 <= symbol_t'(count == 11'd7 ? SYMBOL_SFD : SYMBOL_PREAMBLE);
           if (count == 11'd7) begin
             count <= '0;
             state <= BODY;
@@ -200,31 +200,31 @@ module tf_eth_tx
         6'd15: constant = arp ? 8'h01 : 8'h00;
         6'd16, 6'd17: begin
           constant = arp ? (count[0] ? 8'h00 : 8'h08) : 8'h00;
-          from     = arp ? FROM_CONSTANT : FROM_WORD;
+          from     = from_t'(arp ? FROM_CONSTANT : FROM_WORD);
           part     = {2'd0, count[0]};
         end
         6'd18, 6'd19: begin
           constant = count[0] ? 8'h04 : 8'h06;
-          from     = arp ? FROM_CONSTANT : FROM_WORD;
+          from     = from_t'(arp ? FROM_CONSTANT : FROM_WORD);
           part     = {2'd1, count[0]};
         end
         6'd20: constant = arp ? 8'h00 : 8'h40;
         6'd21: constant = arp ? 8'h02 : 8'h00;
         6'd22: begin
           constant = 8'd64;
-          from     = arp ? FROM_SRC_MAC : FROM_CONSTANT;
+          from     = from_t'(arp ? FROM_SRC_MAC : FROM_CONSTANT);
         end
         6'd23: begin
           constant = protocol;
-          from     = arp ? FROM_SRC_MAC : FROM_CONSTANT;
+          from     = from_t'(arp ? FROM_SRC_MAC : FROM_CONSTANT);
           part     = 3'd1;
         end
         6'd24, 6'd25: begin
-          from = arp ? FROM_SRC_MAC : FROM_WORD;
+          from = from_t'(arp ? FROM_SRC_MAC : FROM_WORD);
           part = arp ? 3'(count - 11'd22) : {2'd2, count[0]};
         end
         6'd26, 6'd27: begin
-          from = arp ? FROM_SRC_MAC : FROM_SRC_IP;
+          from = from_t'(arp ? FROM_SRC_MAC : FROM_SRC_IP);
           part = arp ? 3'(count - 11'd22) : 3'(count - 11'd26);
         end
         6'd28, 6'd29: begin
@@ -232,28 +232,28 @@ module tf_eth_tx
           part = arp ? 3'(count - 11'd28) : 3'(count - 11'd26);
         end
         6'd30, 6'd31: begin
-          from = arp ? FROM_SRC_IP : FROM_DST_IP;
+          from = from_t'(arp ? FROM_SRC_IP : FROM_DST_IP);
           part = arp ? 3'(count - 11'd28) : 3'(count - 11'd30);
         end
         6'd32, 6'd33: begin
-          from = arp ? FROM_DST_MAC : FROM_DST_IP;
+          from = from_t'(arp ? FROM_DST_MAC : FROM_DST_IP);
           part = arp ? 3'(count - 11'd32) : 3'(count - 11'd30);
         end
         6'd34, 6'd35: begin
-          from     = arp ? FROM_DST_MAC : FROM_CONSTANT;
+          from     = from_t'(arp ? FROM_DST_MAC : FROM_CONSTANT);
           part     = 3'(count - 11'd32);
           constant = frame.kind == KIND_ICMP ? 8'h00 : (count[0] ? src_port[7:0] : src_port[15:8]);
         end
         6'd36, 6'd37: begin
-          from = arp ? FROM_DST_MAC : FROM_WORD;
+          from = from_t'(arp ? FROM_DST_MAC : FROM_WORD);
           part = arp ? 3'(count - 11'd32) : {2'd3, count[0]};
         end
         6'd38, 6'd39: begin
-          from = arp ? FROM_DST_IP : FROM_UDP_LENGTH;
+          from = from_t'(arp ? FROM_DST_IP : FROM_UDP_LENGTH);
           part = arp ? 3'(count - 11'd38) : {2'd0, count[0]};
         end
         6'd40, 6'd41: begin
-          from = arp ? FROM_DST_IP : FROM_CONSTANT;
+          from = from_t'(arp ? FROM_DST_IP : FROM_CONSTANT);
           part = 3'(count - 11'd38);
         end
         default: ;
@@ -274,31 +274,36 @@ module tf_eth_tx
     endcase
   end
 
-  // stage 0: symbol, header source and payload address
-  logic [10:0] index0, payload_byte;
+  // Stage 0: symbol, header source and payload address. The buffer address leaves from a
+  // register, because it runs to the block RAMs of the engine and the event packer.
+  logic [10:0] payload_byte;
 
   always_ff @(posedge clk) begin
-    index0    <= count;
-    from0     <= from;
-    part0     <= part;
-    constant0 <= constant;
+    payload_byte <= count - (frame.kind == KIND_ICMP ? 11'd34 : 11'd42);
+    from0        <= from;
+    part0        <= part;
+    constant0    <= constant;
   end
 
-  assign payload_byte    = index0 - (frame.kind == KIND_ICMP ? 11'd34 : 11'd42);
   assign payload_address = payload_byte[10:2];
 
   // stage 1: header byte and buffer word
-  symbol_t    symbol1;
-  logic [7:0] header1;
-  logic [1:0] lane1;
+  symbol_t     symbol1;
+  logic [7:0]  header1;
+  logic [1:0]  lane1;
+  logic [47:0] dst_mac;
+  logic [31:0] dst_ip;
+
+  assign dst_mac = frame.dst_mac;
+  assign dst_ip  = frame.dst_ip;
 
   always_ff @(posedge clk) begin
-    symbol1 <= rst ? SYMBOL_IDLE : symbol0;
+    symbol1 <= symbol_t'(rst ? SYMBOL_IDLE : symbol0);
     lane1   <= payload_byte[1:0];
     unique case (from0)
-      FROM_DST_MAC: header1 <= frame.dst_mac[8*(5-int'(part0)) +: 8];
+      FROM_DST_MAC: header1 <= dst_mac[8*(5-int'(part0)) +: 8];
       FROM_SRC_MAC: header1 <= src_mac[8*(5-int'(part0)) +: 8];
-      FROM_DST_IP:  header1 <= frame.dst_ip[8*(3-int'(part0[1:0])) +: 8];
+      FROM_DST_IP:  header1 <= dst_ip[8*(3-int'(part0[1:0])) +: 8];
       FROM_SRC_IP:  header1 <= src_ip[8*(3-int'(part0[1:0])) +: 8];
       FROM_WORD:    header1 <= part0[0] ? field[7:0] : field[15:8];
       FROM_UDP_LENGTH: header1 <= part0[0] ? udp_length[7:0] : udp_length[15:8];
@@ -313,7 +318,7 @@ module tf_eth_tx
   logic [31:0] request2, reply2, event2;
 
   always_ff @(posedge clk) begin
-    symbol2  <= rst ? SYMBOL_IDLE : symbol1;
+    symbol2  <= symbol_t'(rst ? SYMBOL_IDLE : symbol1);
     header2  <= header1;
     lane2    <= lane1;
     request2 <= request_word;
@@ -335,7 +340,7 @@ module tf_eth_tx
   end
 
   always_ff @(posedge clk) begin
-    symbol3 <= rst ? SYMBOL_IDLE : symbol2;
+    symbol3 <= symbol_t'(rst ? SYMBOL_IDLE : symbol2);
     unique case (symbol2)
       SYMBOL_PREAMBLE: byte3 <= 8'h55;
       SYMBOL_SFD:      byte3 <= 8'hD5;

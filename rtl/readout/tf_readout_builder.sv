@@ -46,7 +46,10 @@ module tf_readout_builder
   entry_t      event_entry;
   logic        suppress, short_event, header_second, last_item;
   logic [2:0]  crossing_index;
+  logic [6:0]  live_crossings;
   logic [11:0] crossing, words, age;
+
+  assign live_crossings = event_entry.live;
 
   // start of an event
   logic late;
@@ -100,22 +103,24 @@ module tf_readout_builder
     end
   end
 
+  logic [31:0] item_stub;
   logic [15:0] item_first, item_second;
+
+  assign item_stub = raw[item];
 
   always_comb begin
     item_first  = '0;
     item_second = '0;
     if (item < 4'd6) begin
-      {item_first, item_second} = raw[item];
+      {item_first, item_second} = item_stub;
     end else if (item < 4'd10) begin
-      item_first  = {4'd0, raw[item][23:12]};
-      item_second = {4'd0, raw[item][11:0]};
-    end else begin
-      for (int c = 0; c < 3; c++) begin
-        if (item == 4'(10 + c)) begin
-          item_first  = {2'(c + 1), word[59 - 7*c -: 7], word[38 - c], 6'd0};
-          item_second = {6'd0, word[29 - 10*c -: 10]};
-        end
+      item_first  = {4'd0, item_stub[23:12]};
+      item_second = {4'd0, item_stub[11:0]};
+    end
+    for (int c = 0; c < 3; c++) begin
+      if (item == 4'(10 + c)) begin
+        item_first  = {2'(c + 1), word[59 - 7*c -: 7], word[38 - c], 6'd0};
+        item_second = {6'd0, word[29 - 10*c -: 10]};
       end
     end
   end
@@ -123,7 +128,7 @@ module tf_readout_builder
   // next crossing or the trailer
   state_t after_crossing;
 
-  assign after_crossing = crossing_index + 3'd1 == event_entry.crossings ? TRAILER : FETCH;
+  assign after_crossing = state_t'(crossing_index + 3'd1 == event_entry.crossings ? TRAILER : FETCH);
 
   // A late event had its crossings overwritten while it waited, so it loses them and goes
   // out as an overflow event.
@@ -175,12 +180,12 @@ module tf_readout_builder
           end else begin
             write_first  <= {HEADER_MARK, event_entry.number[11:0]};
             write_second <= {HEADER_MARK, event_entry.number[23:12]};
-            state        <= event_entry.crossings != '0 ? FETCH : TRAILER;
+            state        <= state_t'(event_entry.crossings != '0 ? FETCH : TRAILER);
           end
         end
 
         FETCH: begin
-          live <= event_entry.live[crossing_index];
+          live <= live_crossings[crossing_index];
           if (ready) state <= READ;
         end
 

@@ -5,8 +5,9 @@
 // acknowledge toggle pair, and the Ethernet read pointer comes back the same way, so no
 // pointer crosses as a multi-bit code that may be caught mid-change. A rollback returns the
 // write position to the committed pointer. Pointers, toggles and synchronizers are outside
-// every reset. The Ethernet side reads ahead into four registers, so the word at the read
-// pointer comes from a register.
+// every reset. The Ethernet side reads ahead into four registers, and the word at the read
+// pointer and the count of complete words leave from registers of their own, so the
+// Ethernet port sees this unit only through flip-flops.
 module tf_readout_derandomizer (
   input  logic        clk,
   input  logic        roll_back,
@@ -154,10 +155,21 @@ module tf_readout_derandomizer (
     end
   end
 
-  // only words already in the registers are offered
-  assign event_words = held != '0 ? write_copy - read_position : '0;
-  assign event_data  = ahead[head];
-  assign take        = event_pop && held != '0;
+  // Outputs for the cycle after a pop, from words that were already in the read-ahead
+  // registers. A word that lands in them is offered one cycle later.
+  logic [1:0] head_next;
+  logic [2:0] held_left;
+
+  initial event_words = '0;
+
+  assign take      = event_pop && held != '0;
+  assign head_next = head + 2'(take);
+  assign held_left = held - 3'(take);
+
+  always_ff @(posedge eth_clk) begin
+    event_data  <= ahead[head_next];
+    event_words <= held_left != '0 ? write_copy - read_position - 13'(take) : '0;
+  end
 
   // read pointer back to the core
   always_ff @(posedge eth_clk) begin

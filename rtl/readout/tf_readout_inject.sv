@@ -80,12 +80,11 @@ module tf_readout_inject (
   end
 
   // lane l is in pair l / 2, odd lanes in the upper half
-  always_comb begin
-    for (int l = 0; l < 26; l++) begin
-      logic [13:0] lane_word;
-      lane_word = current[l / 2][(l % 2) * 14 +: 14];
-      inject_frame[l] = in_slot == 2'd0 ? lane_word[13:7] : lane_word[6:0];
-    end
+  for (genvar l = 0; l < 26; l++) begin : g_lane
+    logic [13:0] lane_word;
+
+    assign lane_word       = current[l / 2][(l % 2) * 14 +: 14];
+    assign inject_frame[l] = in_slot == 2'd0 ? lane_word[13:7] : lane_word[6:0];
   end
 
   // host reads wait for a slot the player leaves free

@@ -46,11 +46,15 @@ module tf_readout_pipeline (
   logic [307:0] stub_entry, stub_read, stub_row;
   logic [59:0]  word_read;
 
-  always_comb begin
-    for (int s = 0; s < 6; s++) stub_entry[307 - 32*s -: 32] = stub_raw[s];
-    for (int d = 0; d < 4; d++) stub_entry[115 - 24*d -: 24] = stub_raw[6 + d][23:0];
-    stub_entry[19:0] = {stub_present, stub_error};
+  for (genvar s = 0; s < 6; s++) begin : g_csc_entry
+    assign stub_entry[307 - 32*s -: 32] = stub_raw[s];
   end
+
+  for (genvar d = 0; d < 4; d++) begin : g_dt_entry
+    assign stub_entry[115 - 24*d -: 24] = stub_raw[6 + d][23:0];
+  end
+
+  assign stub_entry[19:0] = {stub_present, stub_error};
 
   // The builder reads only crossings older than the one being written, so a read never
   // meets a write to its own address.
@@ -75,10 +79,14 @@ module tf_readout_pipeline (
     row_word <= word_read;
   end
 
-  always_comb begin
-    for (int s = 0; s < 6; s++) row_raw[s] = stub_row[307 - 32*s -: 32];
-    for (int d = 0; d < 4; d++) row_raw[6 + d] = {8'd0, stub_row[115 - 24*d -: 24]};
-    {row_present, row_error} = stub_row[19:0];
+  for (genvar s = 0; s < 6; s++) begin : g_csc_row
+    assign row_raw[s] = stub_row[307 - 32*s -: 32];
   end
+
+  for (genvar d = 0; d < 4; d++) begin : g_dt_row
+    assign row_raw[6 + d] = {8'd0, stub_row[115 - 24*d -: 24]};
+  end
+
+  assign {row_present, row_error} = stub_row[19:0];
 
 endmodule

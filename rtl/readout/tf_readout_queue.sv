@@ -4,8 +4,8 @@
 // RESYNC and release or for an overflow event when less than a full event is left. An L1A
 // that finds no entry or not even five words is counted as missed and gets an overflow
 // event when room returns. BUSY is high while the free words minus the reserved words are
-// fewer than four full events, while fewer than four queue entries are free, and while an
-// L1A is missed.
+// fewer than four full events, while fewer than four queue entries are free, while an L1A is
+// missed, and after a reset until the crossing domain runs.
 module tf_readout_queue
   import tf_readout_pkg::*;
 (
@@ -110,14 +110,14 @@ module tf_readout_queue
   end
 
   // acceptance, an L1A still in its stage when a resync comes being dropped with the queue
-  logic        full, waiting, take_missed, push, missing, pushed, arriving;
+  logic        full, take_missed, push, missing, pushed, arriving;
+  logic        waiting, missed_all;   // missed L1As waiting, and 255 of them
   entry_t      entry;
   logic [12:0] push_reserve;
   logic [23:0] missed_first;
 
   assign arriving    = arrived && !clear;
   assign full        = queued == 4'(QUEUE_DEPTH);
-  assign waiting     = missed != '0;
   assign missing     = arriving && (waiting || full || !short_room || pushed);
   assign take_missed = !arriving && !l1a && !pushed && !clear && waiting && !full && short_room;
   assign push        = (arriving && !missing) || take_missed;
@@ -157,17 +157,24 @@ module tf_readout_queue
       tail_pointer <= '0;
       queued       <= '0;
       missed       <= '0;
+      waiting      <= 1'b0;
+      missed_all   <= 1'b0;
     end else begin
       if (pop) head_pointer <= head_pointer + 3'd1;
       if (push) tail_pointer <= tail_pointer + 3'd1;
       queued <= queued + 4'(push) - 4'(pop);
 
-      // beyond 255 waiting L1As the rest are lost without an event
-      if (missing && missed != '1) begin
-        missed <= missed + 8'd1;
-        if (missed == '0) missed_first <= arrival.number;
+      // Beyond 255 waiting L1As the rest are lost without an event. The two flags follow the
+      // count from its old value, so acceptance never waits for a compare of the count.
+      if (missing && !missed_all) begin
+        missed     <= missed + 8'd1;
+        waiting    <= 1'b1;
+        missed_all <= missed == 8'd254;
+        if (!waiting) missed_first <= arrival.number;
       end else if (take_missed) begin
         missed       <= missed - 8'd1;
+        waiting      <= missed != 8'd1;
+        missed_all   <= 1'b0;
         missed_first <= missed_first + 24'd1;
       end
     end
@@ -186,8 +193,18 @@ module tf_readout_queue
     else reserved <= reserved + (push ? push_reserve : '0) - release_reserve;
   end
 
+  // The crossing domain leaves its reset well after the core, and L1As are captured only from
+  // then on. Its BX counter is held at 0 in reset, so BUSY stays high until the counter moves.
+  logic crossings_seen;
+
   always_ff @(posedge clk) begin
-    busy <= rst || busy_room || queued > 4'(QUEUE_DEPTH - QUEUE_BUSY) || missed != '0;
+    if (rst) crossings_seen <= 1'b0;
+    else if (bx_counter != '0) crossings_seen <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    busy <= rst || !crossings_seen || busy_room || queued > 4'(QUEUE_DEPTH - QUEUE_BUSY)
+         || waiting;
   end
 
   // counter strobes

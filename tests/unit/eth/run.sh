@@ -17,7 +17,7 @@ failed=0
 cd "$root"
 
 # lint, and elaboration by the synthesis front end, which is stricter about declaration order
-if verilator --lint-only -Wall --top-module tf_eth "${rtl[@]}" "${models[@]}" \
+if verilator --lint-only -Wall --top-module tf_eth tests/unit/eth/lint.vlt "${rtl[@]}" "${models[@]}" \
      > "$build/lint.log" 2>&1; then
   passed=$((passed + 1))
 else
@@ -32,6 +32,14 @@ else
   failed=$((failed + 1))
 fi
 
+# Icarus, for the four-state run of the top level
+if iverilog -g2012 -o /dev/null -s tf_eth "${rtl[@]}" "${models[@]}" > "$build/icarus.log" 2>&1; then
+  passed=$((passed + 1))
+else
+  echo "FAIL: Icarus elaboration, see $build/icarus.log"
+  failed=$((failed + 1))
+fi
+
 # request packets from the host library
 if ! python3 tests/unit/eth/requests.py write "$build/requests.txt"; then
   echo "FAIL: request packets not written"
@@ -41,7 +49,7 @@ fi
 
 # build
 if ! verilator --cc --exe --build -j 4 -O2 --pins-inout-enables --top-module tf_eth -GPHY_RESET_CYCLES=200 \
-     -Wno-fatal -Wno-lint -Wno-style --Mdir "$build/obj" -o tb_eth \
+     -Wno-fatal -Wno-lint -Wno-style ${COVERAGE_DIR:+--coverage-line} --Mdir "$build/obj" -o tb_eth \
      "${rtl[@]}" "${models[@]}" tests/unit/eth/tb_eth.cpp > "$build/build.log" 2>&1; then
   echo "FAIL: build, see $build/build.log"
   echo "$passed passed, $((failed + 1)) failed"
@@ -83,7 +91,18 @@ run() {
   fi
 }
 
-run testbench pass "$build"
+# line coverage from this run only
+if [ -n "${COVERAGE_DIR:-}" ]; then
+  mkdir -p "$COVERAGE_DIR"
+  rm -f "$COVERAGE_DIR/eth.dat"
+  run testbench pass "$build" --coverage="$(realpath -m "$COVERAGE_DIR")/eth.dat"
+  if [ ! -s "$COVERAGE_DIR/eth.dat" ]; then
+    echo "FAIL: no coverage file $COVERAGE_DIR/eth.dat"
+    failed=$((failed + 1))
+  fi
+else
+  run testbench pass "$build"
+fi
 
 # replies parsed by the host library
 if python3 tests/unit/eth/requests.py check "$build/replies.txt" > "$build/replies.log" 2>&1; then
@@ -102,16 +121,19 @@ else
   fi
 fi
 
-# the other clock drift, and a derandomizer that updates in the cycle after a pop
+# the other clock drift, and a derandomizer that shows new words at once
 mkdir -p "$build/fast"
 cp "$build/requests.txt" "$build/fast/"
 run fast_clock pass "$build/fast" --fast-receive-clock --prompt-derandomizer
 
-# planted faults: the receive model flips one bit of every frame from the board, and a reply
-# file with one wrong data word
+# planted faults: the receive model flips one bit of every frame from the board, a derandomizer
+# that shows a pop one cycle late, and a reply file with one wrong data word
 mkdir -p "$build/fault"
 cp "$build/requests.txt" "$build/fault/"
 run corrupted_transmit fail "$build/fault" --flip-transmit
+mkdir -p "$build/stale"
+cp "$build/requests.txt" "$build/stale/"
+run stale_pop fail "$build/stale" --stale-pop
 python3 - "$build/replies.txt" "$build/replies_bad.txt" <<'PLANT'
 import sys
 lines = open(sys.argv[1]).read().splitlines()

@@ -359,10 +359,11 @@ class Bench {
     int error_at = -1;
     int preamble = 7;
     int gap = 12;
+    bool pad = true;
   };
 
   void send(Bytes frame, const SendOptions &options) {
-    while (frame.size() < 60) frame.push_back(0);
+    while (options.pad && frame.size() < 60) frame.push_back(0);
     uint32_t fcs = crc32(frame);
     if (options.bad_crc) fcs ^= 0x00010000;
     for (int i = 0; i < 4; i++) frame.push_back(uint8_t(fcs >> (8 * i)));
@@ -436,18 +437,26 @@ class Bench {
 
   uint32_t memory_default(uint32_t address) const { return address ^ 0xA5A5A5A5; }
 
-  // derandomizer
+  // Derandomizer: its outputs are registers that take a pop on the edge that samples it,
+  // while newly published words may reach them some cycles late.
   struct Derandomizer {
     std::deque<uint16_t> words;
-    size_t published = 0;
+    size_t published = 0;  // published and not yet popped
+    uint64_t published_total = 0, popped_total = 0;
     int latency = 1;
-    std::deque<std::pair<uint32_t, uint16_t>> view;  // what the board sees, newest last
+    std::deque<uint64_t> seen_total;  // published totals of the last cycles, newest last
+    bool shown_before = false;         // a word was shown in the cycle before this edge
+    bool stale_pop = false;            // planted fault: a pop shows one cycle late
+    bool popped_now = false;
+    uint32_t last_count = 0;
+    uint16_t last_data = 0;
     std::vector<uint16_t> popped;
   } derandomizer;
 
   void publish(const std::vector<uint16_t> &event) {
     derandomizer.words.insert(derandomizer.words.end(), event.begin(), event.end());
     derandomizer.published += event.size();
+    derandomizer.published_total += event.size();
   }
 
   // partial event words that are written but not yet published
@@ -468,7 +477,7 @@ class Bench {
 
   // protocol rules checked on every cycle, reported once at the end
   std::map<std::string, uint64_t> violations{{"request to the bridge during reset", 0},
-                                             {"event pop during reset", 0},
+                                             {"event pop decided during reset", 0},
                                              {"second request while one is outstanding", 0},
                                              {"request fields changed while outstanding", 0},
                                              {"pop with no complete word shown", 0},
@@ -480,10 +489,14 @@ class Bench {
     if (violations[rule]++ == 0) std::printf("FAIL cycle %llu: %s\n", (unsigned long long)cycle, rule);
   }
 
+  bool rst_before = true;
+
   void before_edge() {
     // transfers sampled on this edge
     violation(dut->rst && dut->req_valid, "request to the bridge during reset");
-    violation(dut->rst && dut->event_pop, "event pop during reset");
+    // The pop leaves the board from a register, so it may fall in the first reset cycle.
+    violation(dut->rst && rst_before && dut->event_pop, "event pop decided during reset");
+    rst_before = dut->rst;
     if (dut->req_valid) {
       violation(bridge.pending, "second request while one is outstanding");
       bridge.pending = true;
@@ -501,14 +514,17 @@ class Bench {
                 "request fields changed while outstanding");
     }
     if (dut->event_pop) {
-      violation(derandomizer.view.empty() || derandomizer.view.front().first == 0, "pop with no complete word shown");
+      violation(!derandomizer.shown_before, "pop with no complete word shown");
       violation(derandomizer.published == 0, "pop of a word not yet published");
       if (derandomizer.published > 0) {
         derandomizer.popped.push_back(derandomizer.words.front());
         derandomizer.words.pop_front();
         derandomizer.published--;
+        derandomizer.popped_total++;
+        derandomizer.popped_now = true;
       }
     }
+    derandomizer.shown_before = dut->event_words != 0;
   }
 
   void after_edge() {
@@ -536,13 +552,20 @@ class Bench {
       bridge.pending = false;
     }
 
-    // derandomizer outputs, seen by the board after the model's latency
-    uint32_t count = uint32_t(std::min<size_t>(derandomizer.published, 4096));
-    uint16_t front = derandomizer.published ? derandomizer.words.front() : uint16_t(random());
-    derandomizer.view.push_back({count, front});
-    while (int(derandomizer.view.size()) > derandomizer.latency + 1) derandomizer.view.pop_front();
-    dut->event_words = derandomizer.view.front().first;
-    dut->event_data = derandomizer.view.front().second;
+    // derandomizer outputs, new words seen after the model's latency
+    derandomizer.seen_total.push_back(derandomizer.published_total);
+    while (int(derandomizer.seen_total.size()) > derandomizer.latency + 1) derandomizer.seen_total.pop_front();
+    uint64_t seen = derandomizer.seen_total.front() - derandomizer.popped_total;
+    if (derandomizer.seen_total.front() < derandomizer.popped_total) seen = 0;
+    uint32_t count = uint32_t(std::min<uint64_t>(seen, 4096));
+    uint16_t data = count ? derandomizer.words.front() : uint16_t(random());
+    if (!(derandomizer.stale_pop && derandomizer.popped_now)) {
+      derandomizer.last_count = count;
+      derandomizer.last_data = data;
+    }
+    derandomizer.popped_now = false;
+    dut->event_words = derandomizer.last_count;
+    dut->event_data = derandomizer.last_data;
 
     // MDIO PHY
     bool mdc = dut->phy_mdc;
@@ -691,11 +714,14 @@ int main(int argc, char **argv) {
 
   Requests requests;
   Bench b(&context);
+  std::string coverage_file;
   for (int i = 2; i < argc; i++) {
     std::string option = argv[i];
+    if (option.rfind("--coverage=", 0) == 0) coverage_file = option.substr(11);
     if (option == "--flip-transmit") b.flip_transmit = true;
     if (option == "--fast-receive-clock") b.receive_half = 39995;
     if (option == "--prompt-derandomizer") b.derandomizer.latency = 0;
+    if (option == "--stale-pop") b.derandomizer.stale_pop = true;
   }
   if (!requests.load(folder + "/requests.txt")) {
     std::printf("FAIL: no requests in %s/requests.txt\n0 passed, 1 failed\n", folder.c_str());
@@ -994,6 +1020,25 @@ int main(int argc, char **argv) {
   check_event_frames(60000);
   b.check(next_expected == event_number, "events complete after a request in between");
 
+  // EVENT_ENABLE clear: complete events stay in the derandomizer until it is set again
+  {
+    Bytes disable = {0x54, 0x46, 0x00, 0x90, 0x20, 0x01, 0x00, 0x00, 0x10, 0x00, 0x01, 0x07, 0, 0, 0, 0};
+    Bytes enable = {0x54, 0x46, 0x00, 0x91, 0x20, 0x01, 0x00, 0x00, 0x10, 0x00, 0x01, 0x07, 0, 0, 0, 1};
+    requests.packets["events_off"] = {0x90, disable};
+    requests.packets["events_on"] = {0x91, enable};
+    transact(b, requests, "events_off");
+    size_t popped = b.derandomizer.popped.size(), sent = b.transmitted.size();
+    for (int i = 0; i < 5; i++) add_event(1 + int(b.random() % 7), true, 0);
+    b.run(6000);
+    bool quiet = b.derandomizer.popped.size() == popped;
+    for (size_t i = sent; i < b.transmitted.size(); i++) quiet &= !Bench::is_udp_from(b.transmitted[i], kEventPort);
+    b.check(quiet, "no event taken or sent while EVENT_ENABLE is clear");
+    transact(b, requests, "events_on");
+    check_event_frames(20000);
+    b.check(next_expected == event_number, "held events sent once EVENT_ENABLE is set, %u of %u", next_expected,
+            event_number);
+  }
+
   // Ethernet reset in mid-frame: while an event frame is sent
   for (int i = 0; i < 12; i++) add_event(7, false, 0);
   b.run_until([&] { return b.dut->rgmii_tx_ctl && b.in_frame && b.tx_bytes.size() > 400; }, 20000);
@@ -1010,7 +1055,7 @@ int main(int argc, char **argv) {
   b.run_until([&] { return b.dut->event_pop; }, 2000);
   b.run(50);
   b.reset(3);
-  b.dut->eval();
+  b.run(1);
   b.check(b.dut->event_pop, "the cut event is drained from the first cycle after the reset");
   allow_gap = true;
   check_event_frames(60000);
@@ -1154,6 +1199,70 @@ int main(int argc, char **argv) {
     b.reply_cursor = b.event_cursor = b.transmitted.size();
   }
 
+  // a block read that runs from the management region into the engine's own page: the first
+  // two words pass the bridge, the next two are answered locally
+  {
+    Bytes across = {0x54, 0x46, 0x00, 0x92, 0x10, 0x04, 0x00, 0x00, 0x10, 0x00, 0x00, 0xFE};
+    requests.packets["across_page"] = {0x92, across};
+    uint64_t bridge_before = b.bridge.requests;
+    Bytes answer = transact(b, requests, "across_page");
+    b.check(word_at(answer, 1) == 0x10040000 && word_at(answer, 3) == (0x100000FEu ^ 0xA5A5A5A5) &&
+                word_at(answer, 4) == (0x100000FFu ^ 0xA5A5A5A5) && word_at(answer, 5) == 0x0254 &&
+                word_at(answer, 6) == 0x46000001,
+            "block read across into the local page");
+    b.check(b.bridge.requests - bridge_before == 2, "two words of it through the bridge, %llu",
+            (unsigned long long)(b.bridge.requests - bridge_before));
+  }
+
+  // ARP to the board's own MAC address and an echo of 1500 IP bytes are answered. A bad ICMP
+  // checksum, another UDP port and a UDP length that disagrees with IPv4 are ignored, and a
+  // frame shorter than 64 bytes is dropped, each counted.
+  {
+    Bytes clear = {0x54, 0x46, 0x00, 0x93, 0x20, 0x03, 0x00, 0x00, 0x10, 0x00, 0x01, 0x12,
+                   0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0};
+    requests.packets["clear_counters"] = {0x93, clear};
+    transact(b, requests, "clear_counters");
+
+    Bytes unicast = arp_request(kBoardIp);
+    std::copy(kBoardMac.begin(), kBoardMac.end(), unicast.begin());
+    b.send(unicast);
+    TxFrame frame;
+    bool found = b.next_frame(b.reply_cursor, frame, 5000, [](const TxFrame &f) { return get16(f.data, 12) == 0x0806; });
+    b.check(found && frame.crc_ok && Bytes(frame.data.begin(), frame.data.begin() + 6) == kHostMac,
+            "ARP request to the board's MAC answered");
+
+    Bytes largest = icmp_echo(0x4247, 1, 1472);
+    b.send(largest);
+    found = b.next_frame(b.reply_cursor, frame, 8000, [](const TxFrame &f) { return f.data.size() >= 42 && f.data[23] == 1; });
+    b.check(found && get16(frame.data, 16) == 1500 && ones_sum(frame.data, 34, 34 + 1480) == 0xFFFF &&
+                Bytes(frame.data.begin() + 38, frame.data.begin() + 1514) == Bytes(largest.begin() + 38, largest.end()),
+            "echo of 1500 IP bytes");
+
+    size_t before = b.transmitted.size();
+    Bytes bad_echo = icmp_echo(0x4248, 2, 40);
+    bad_echo[37] ^= 0x01;
+    b.send(bad_echo);
+    b.send(ethernet(kBoardMac, kHostMac, 0x0800,
+                    ipv4(kHostIp, kBoardIp, 17, udp(kHostIp, kBoardIp, kHostPort, kRequestPort + 2,
+                                                    requests.packets.at("read_register").second, true))));
+    Bytes length_bad = request_frame(requests.packets.at("read_register").second, false);
+    length_bad[39] += 4;
+    b.send(length_bad);
+    Bench::SendOptions short_frame;
+    short_frame.pad = false;
+    b.send(arp_request(kBoardIp), short_frame);
+    b.run_until([&] { return b.receive_idle(); }, 20000);
+    b.run(3000);
+    b.check(b.transmitted.size() == before, "no answer to ignored or dropped frames");
+
+    Bytes read = {0x54, 0x46, 0x00, 0x94, 0x10, 0x03, 0x00, 0x00, 0x10, 0x00, 0x01, 0x12};
+    requests.packets["ignored_counters"] = {0x94, read};
+    Bytes answer = transact(b, requests, "ignored_counters");
+    b.check(word_at(answer, 3) == 1 && word_at(answer, 4) == 0 && word_at(answer, 5) == 3,
+            "dropped %u (1), CRC errors %u (0), ignored %u (3)", word_at(answer, 3), word_at(answer, 4),
+            word_at(answer, 5));
+  }
+
   // event errors: the two frames abandoned by resets
   {
     Bytes read = Bytes{0x54, 0x46, 0x00, 0x50, 0x10, 0x01, 0x00, 0x00, 0x10, 0x00, 0x01, 0x17};
@@ -1173,7 +1282,9 @@ int main(int argc, char **argv) {
 
   requests.save(folder + "/replies.txt");
 #if VM_COVERAGE
-  context.coveragep()->write((folder + "/coverage.dat").c_str());
+  if (!coverage_file.empty()) context.coveragep()->write(coverage_file.c_str());
+#else
+  if (!coverage_file.empty()) b.check(false, "coverage asked of a build without it");
 #endif
   std::printf("%llu passed, %llu failed\n", (unsigned long long)b.passed, (unsigned long long)b.failed);
   return b.failed ? 1 : 0;

@@ -24,6 +24,14 @@ else
   failed=$((failed + 1))
 fi
 
+# Icarus, for the four-state run of the top level
+if iverilog -g2012 -o /dev/null -s tf_readout "${rtl[@]}" > "$build/icarus.log" 2>&1; then
+  passed=$((passed + 1))
+else
+  echo "FAIL: Icarus elaboration, see $build/icarus.log"
+  failed=$((failed + 1))
+fi
+
 # build and run one copy of the RTL
 run() {
   local name=$1 expect=$2 source=$3
@@ -88,6 +96,9 @@ plant early_publish readout/tf_readout_derandomizer.sv \
 # BUSY from the room alone, without the free queue entries
 plant room_busy readout/tf_readout_queue.sv \
   's/ || queued > 4'"'"'(QUEUE_DEPTH - QUEUE_BUSY)//'
+
+# BUSY low as soon as the core leaves its reset, before the crossing domain runs
+plant reset_busy readout/tf_readout_queue.sv 's/ || !crossings_seen//'
 
 # overflow events reserving two words, as the specification's text reads
 plant short_reserve readout/tf_readout_pkg.sv \

@@ -98,6 +98,7 @@ module tb_readout;
   int   bx = 0, release_wait = 0, clears = 0;
   int   occupancy_percent = 30;
   bit   l1a_request = 0, ec0_request = 0, resync_request = 0, resync_now = 0, words_paused = 0;
+  bit   bx_held = 0;   // BX counter held at 0, as while the crossing domain is in reset
 
   // settings as the device holds them
   int   latency_setting = 0, crossings_setting = 7;
@@ -171,6 +172,7 @@ module tb_readout;
       word_total    = crossing_total;
       live_number   = 0;
       event_counter = 0;
+      bx_counter   <= '0;
     end else begin
       // resync, any cycle or in slot 2, lowers run until the release
       if (resync_now || (slot == 2'd1 && resync_request)) begin
@@ -220,7 +222,7 @@ module tb_readout;
         end
 
         default: begin
-          bx_counter <= 12'(bx);
+          bx_counter <= bx_held ? 12'd0 : 12'(bx);
           if (ec0_request) begin
             ec0 <= 1'b1;
             if (!l1a_request) event_counter = 0;
@@ -943,6 +945,35 @@ module tb_readout;
           $sformatf("five no-data events counted, %0d", count_after - count_before));
   endtask
 
+  // The crossing domain leaves its reset after the core, with its BX counter at 0 until then.
+  // BUSY stays high through that time and falls within two crossings once the counter moves.
+  task automatic test_busy_after_reset();
+    int low_cycles = 0, wait_cycles = 0;
+    logic [31:0] value;
+    begin_test("BUSY after a core reset until the BX counter moves");
+    drain(100);
+    bx_held = 1;
+    core_reset(20);
+    repeat (3 * 40) begin
+      @(negedge clk);
+      if (!busy) low_cycles++;
+    end
+    check(low_cycles == 0, $sformatf("BUSY high while the BX counter stays 0, low %0d cycles",
+                                     low_cycles));
+    host_read_value(QUEUE_STATUS, value);
+    check(value[16], "QUEUE_STATUS shows BUSY");
+    bx_held = 0;
+    while (busy && wait_cycles < 100) begin
+      @(negedge clk);
+      wait_cycles++;
+    end
+    check(wait_cycles <= 6, $sformatf("BUSY low %0d cycles after the counter moved", wait_cycles));
+    release_after_reset();
+    trigger();
+    drain(100);
+    settle_records();
+  endtask
+
   // BUSY from the room alone would let a burst of L1As overflow the queue of eight.
   task automatic test_queue_burst();
     int sent = 0, after_busy = 0;
@@ -1190,6 +1221,7 @@ module tb_readout;
       test_roll_back(1, positions[i], i % 3 == 0 ? 1 : 200);
     end
     test_no_data();
+    test_busy_after_reset();
     test_queue_burst();
     test_overflow();
     for (int offset = 0; offset < 8; offset++) test_publish_window(offset);
@@ -1203,9 +1235,9 @@ module tb_readout;
     $finish;
   end
 
-  // a hang is a failure
+  // a hang is a failure, the full run ends at about 17 ms
   initial begin
-    #(400_000_000_000);
+    #(50_000_000_000);
     $display("FAIL time-out");
     $display("%0d passed, %0d failed", passed, failed + 1);
     $finish;
