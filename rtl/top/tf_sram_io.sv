@@ -26,14 +26,18 @@ module tf_sram_io (
 
   // The falling-edge stage takes its reset from a local copy, because the core reset net
   // spans the die and would not reach it in half a cycle.
-  logic reset_local;
+  // Its controls start from configuration values, so that the write enable and data pins
+  // are quiet in the first cycles of the core clock, before the reset has reached them.
+  /* verilator lint_off PROCASSINIT */
+  logic reset_local = 1'b1;
 
   always_ff @(posedge core_clk) reset_local <= rst;
 
   // half a core cycle later, on the falling edge
   logic [18:0] half_addr;
   logic [17:0] half_wdata;
-  logic        half_we, half_drive;
+  logic        half_we = 1'b0, half_drive = 1'b0;
+  /* verilator lint_on PROCASSINIT */
 
   always_ff @(negedge core_clk) begin
     half_addr  <= addr;

@@ -2,7 +2,7 @@
 // sampled on a rising edge of SCLK and Q1 the bit of the falling edge after it, both given
 // out on the next rising edge.
 module IDDRX1F #(
-  parameter string GSR = "ENABLED"
+  parameter GSR = "ENABLED"
 ) (
   input  D,
   input  SCLK,
@@ -15,7 +15,6 @@ module IDDRX1F #(
   reg fall;
 
   initial begin
-    if (GSR != "ENABLED" && GSR != "DISABLED") $error("IDDRX1F: GSR %s is not modelled", GSR);
     Q0   = 1'b0;
     Q1   = 1'b0;
     rise = 1'b0;

@@ -1,7 +1,7 @@
 // Behavioural model of the ECP5 ODDRX1F output register, for simulation only. D0 and D1 are
 // taken on a rising edge of SCLK, D0 drives Q while SCLK is high and D1 while it is low.
 module ODDRX1F #(
-  parameter string GSR = "ENABLED"
+  parameter GSR = "ENABLED"
 ) (
   input  SCLK,
   input  RST,
@@ -14,7 +14,6 @@ module ODDRX1F #(
   reg second;
 
   initial begin
-    if (GSR != "ENABLED" && GSR != "DISABLED") $error("ODDRX1F: GSR %s is not modelled", GSR);
     first  = 1'b0;
     second = 1'b0;
   end

@@ -2,15 +2,15 @@
 module PDPW16KD #(
   parameter int DATA_WIDTH_W = 36,
   parameter int DATA_WIDTH_R = 36,
-  parameter string REGMODE = "NOREG",
-  parameter string RESETMODE = "SYNC",
-  parameter string ASYNC_RESET_RELEASE = "SYNC",
-  parameter string CSDECODE_W = "0b000",
-  parameter string CSDECODE_R = "0b000",
-  parameter string CLKWMUX = "CLKW",
-  parameter string CLKRMUX = "CLKR",
-  parameter string GSR = "ENABLED",
-  parameter string INIT_DATA = "STATIC",
+  parameter REGMODE = "NOREG",
+  parameter RESETMODE = "SYNC",
+  parameter ASYNC_RESET_RELEASE = "SYNC",
+  parameter CSDECODE_W = "0b000",
+  parameter CSDECODE_R = "0b000",
+  parameter CLKWMUX = "CLKW",
+  parameter CLKRMUX = "CLKR",
+  parameter GSR = "ENABLED",
+  parameter INIT_DATA = "STATIC",
   parameter logic [319:0] INITVAL_00 = '0, INITVAL_01 = '0, INITVAL_02 = '0, INITVAL_03 = '0,
   parameter logic [319:0] INITVAL_04 = '0, INITVAL_05 = '0, INITVAL_06 = '0, INITVAL_07 = '0,
   parameter logic [319:0] INITVAL_08 = '0, INITVAL_09 = '0, INITVAL_0A = '0, INITVAL_0B = '0,
@@ -43,7 +43,8 @@ module PDPW16KD #(
   initial begin
     if (DATA_WIDTH_W != 36 || DATA_WIDTH_R != 36)
       $fatal(1, "PDPW16KD model: data width %0d/%0d", DATA_WIDTH_W, DATA_WIDTH_R);
-    if (!(RESETMODE inside {"SYNC", "ASYNC"}) || !(REGMODE inside {"NOREG", "OUTREG"}))
+    if ((RESETMODE != "SYNC" && RESETMODE != "ASYNC")
+        || (REGMODE != "NOREG" && REGMODE != "OUTREG"))
       $fatal(1, "PDPW16KD model: mode not modelled");
     if (|{
       INITVAL_00, INITVAL_01, INITVAL_02, INITVAL_03, INITVAL_04, INITVAL_05, INITVAL_06, INITVAL_07,

@@ -63,11 +63,20 @@ run() {
   fi
   p=$(echo "$line" | cut -d' ' -f1)
   f=$(echo "$line" | cut -d' ' -f3)
-  grep -E '^(sram:|frame clocks|first X|SRAM address|slot)' "$log" | sed "s/^/$name: /"
+  grep -E '^(sram:|frame clocks|first X|before the first|SRAM address|slot|lanes up|most lanes)' "$log" \
+    | sed "s/^/$name: /"
+
+  # assertions in the RTL print ERROR and let the run go on
+  local asserts
+  asserts=$(grep -c '^ERROR' "$log")
   if [ "$expect" = pass ]; then
     passed=$((passed + p))
     failed=$((failed + f))
     [ "$f" = 0 ] || { grep FAIL "$log" | head -10; echo "FAIL: $name, $f checks failed, see $log"; }
+    if [ "$asserts" -gt 0 ]; then
+      grep -A1 '^ERROR' "$log" | head -6
+      fail "$name, $asserts RTL assertions fired"
+    fi
   elif [ "$f" -gt 0 ]; then
     passed=$((passed + 1))
     echo "$name: planted fault caught by $f checks"
@@ -108,11 +117,14 @@ else
   fail "fast command testbench does not build, see $build/fc_build.log"
 fi
 
-# four-state run of the top level
-if iverilog -g2012 -o "$build/tb_top.vvp" -s tb_top "${rtl[@]}" "${models[@]}" tests/top/tb_top.sv \
-     > "$build/top_build.log" 2>&1; then
+# four-state run of the top level, the planted faults in the first part only
+if iverilog -g2012 -o "$build/tb_top.vvp" -s tb_top "${rtl[@]}" "${models[@]}" \
+     tests/common/lane_sender.sv tests/top/tb_top.sv > "$build/top_build.log" 2>&1; then
+  start=$SECONDS
   run top "$build/tb_top.vvp" pass
-  run top_x_write_enable "$build/tb_top.vvp" fail +fault_x_we
+  echo "top: run took $((SECONDS - start)) s"
+  run top_x_write_enable "$build/tb_top.vvp" fail +fault_x_we +short
+  run top_x_strobe "$build/tb_top.vvp" fail +fault_x_strobe +short
 else
   grep -v -E 'sorry|warning' "$build/top_build.log" | head -30
   fail "tf_top does not elaborate in Icarus, see $build/top_build.log"

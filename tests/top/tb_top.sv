@@ -1,16 +1,13 @@
 `timescale 1ps/1ps
-// Four-state check of the top level: the clocks and the board are applied, the controller
-// brings the trigger path up, and from then on no control output may be X or Z, through fast
-// commands, a loss of the crossing clock and its relock. The release order of the domain
-// resets and the frame clocks' phase against the crossing clock after the relock are checked
-// on the way.
+// Four-state run of the top level under Icarus
 module tb_top;
+  import tf_pkg::*;
 
   integer passed = 0;
   integer failed = 0;
 
   task automatic check(input logic condition, input string what);
-    if (condition) begin
+    if (condition === 1'b1) begin
       passed = passed + 1;
       $display("ok: %s", what);
     end else begin
@@ -19,8 +16,10 @@ module tb_top;
     end
   endtask
 
-  // clocks: crossing 40.08 MHz (can be stopped), oscillator 25 MHz, PHY receive 125 MHz
-  localparam integer BX_HALF = 12475;
+  // The crossing is 24.948 ns, as in the pin-level testbench, so that a lane bit is a whole
+  // number of picoseconds. The crossing clock keeps its grid when it stops and returns.
+  localparam integer CROSSING = 24948;
+  localparam integer BX_HALF = CROSSING / 2;
   logic bx_clk_p = 1'b0, osc_25m = 1'b0, rgmii_rxc = 1'b0;
   logic bx_running = 1'b1;
 
@@ -29,13 +28,17 @@ module tb_top;
   always #4000 rgmii_rxc = !rgmii_rxc;
 
   // fast commands change half a crossing before the edge that takes them
-  logic fc_bc0 = 1'b0, fc_resync = 1'b0, fc_l1a = 1'b0, fc_ec0 = 1'b0;
+  logic   fc_bc0 = 1'b0, fc_resync = 1'b0, fc_l1a = 1'b0, fc_ec0 = 1'b0;
+  longint first_idle = -1;   // crossing of the senders' first idle word after the last RESYNC
 
   task automatic command(input int which);
     @(negedge bx_clk_p);
     case (which)
       0: fc_bc0 = 1'b1;
-      1: fc_resync = 1'b1;
+      1: begin
+        fc_resync = 1'b1;
+        first_idle = $time / CROSSING + 2;
+      end
       2: fc_l1a = 1'b1;
       default: fc_ec0 = 1'b1;
     endcase
@@ -43,9 +46,37 @@ module tb_top;
     {fc_bc0, fc_resync, fc_l1a, fc_ec0} = '0;
   endtask
 
-  // lanes idle low, PHY receive idle
-  logic [17:0] csc_lane_p = '0;
-  logic [7:0]  dt_lane_p = '0;
+  // Input lanes: random words with the lane parity, and after each RESYNC 128 idle crossings
+  // and the link ID. The ID is board 0, link 0, which the receivers expect after a reset.
+  function automatic logic [13:0] lane_frames(input logic [11:0] word);
+    return {word[11:6], ~^word[11:6], word[5:0], ^word[5:0]};
+  endfunction
+
+  function automatic logic [13:0] sender_word(input longint crossing);
+    if (first_idle < 0 || crossing < first_idle) return lane_frames(12'($urandom));
+    if (crossing < first_idle + 128) return {IDLE_FRAME1, IDLE_FRAME2};
+    if (crossing == first_idle + 128) return lane_frames(12'd0);
+    return lane_frames(12'($urandom));
+  endfunction
+
+  logic [LANES-1:0] lane_pad;
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : sender
+    int          delay_ps, index;
+    logic [13:0] word = '0;
+
+    // cables of 0 to 25 ns
+    initial delay_ps = lane * 997;
+
+    lane_sender #(.CROSSING_PS(CROSSING), .FIRST_EDGE_PS(BX_HALF)) cable (
+      .delay_ps, .word, .index, .pad(lane_pad[lane])
+    );
+
+    always @(index) word = sender_word(longint'(index));
+  end
+
+  wire  [17:0] csc_lane_p = lane_pad[CSC_LANES-1:0];
+  wire  [7:0]  dt_lane_p = lane_pad[LANES-1:CSC_LANES];
   logic        rgmii_rx_ctl = 1'b0;
   logic [3:0]  rgmii_rxd = '0;
 
@@ -65,6 +96,18 @@ module tb_top;
   // 1 ms of stable locks shortened to 10 us
   defparam dut.reset_control.STABLE_CYCLES = 250;
 
+  // The host loads every table before a run. We stand in for that load with zeros, written
+  // straight into the memories that have no configuration contents in simulation.
+  for (genvar station = 0; station < 3; station++) begin : local_load
+    initial for (int entry = 0; entry < 16384; entry++)
+      dut.core.front.station[station].local_table.entries[entry] = '0;
+  end
+
+  for (genvar pair = 0; pair < PAIRS; pair++) begin : window_load
+    initial for (int entry = 0; entry < 512; entry++)
+      dut.core.matrix.g_pair[pair].window_table.words[entry] = '0;
+  end
+
   sram_board me1 (.pin_clk(me1_sram_clk), .pin_addr(me1_sram_addr), .pin_we_n(me1_sram_we_n),
                   .pin_data(me1_sram_data));
   sram_board me2 (.pin_clk(me2_sram_clk), .pin_addr(me2_sram_addr), .pin_we_n(me2_sram_we_n),
@@ -72,14 +115,19 @@ module tb_top;
   sram_board me3 (.pin_clk(me3_sram_clk), .pin_addr(me3_sram_addr), .pin_we_n(me3_sram_we_n),
                   .pin_data(me3_sram_data));
 
-  // control outputs, checked from one microsecond after the trigger path runs
+  // control pins, every change, from one microsecond after the trigger path first runs
   localparam int GROUPS = 8;
   logic   checking = 1'b0;
   integer unknown_events [GROUPS];
-  integer address_events = 0;
+  integer early_events [GROUPS];
   logic   [GROUPS-1:0] unknown;
 
-  initial for (int group = 0; group < GROUPS; group++) unknown_events[group] = 0;
+  initial begin
+    for (int group = 0; group < GROUPS; group++) begin
+      unknown_events[group] = 0;
+      early_events[group] = 0;
+    end
+  end
 
   // Any X or Z bit makes the reduction X. Icarus's $isunknown gave wrong answers on
   // concatenated nets here.
@@ -96,7 +144,7 @@ module tb_top;
       4: return "out lanes";
       5: return "rgmii_tx_ctl";
       6: return "SRAM and RGMII clocks";
-      default: return "phy_mdc and rgmii_txd";
+      default: return "phy_mdc, phy_mdio and rgmii_txd";
     endcase
   endfunction
 
@@ -108,28 +156,102 @@ module tb_top;
     unknown[4] = unknown_bits(out_lane_p);
     unknown[5] = unknown_bits(rgmii_tx_ctl);
     unknown[6] = unknown_bits({me1_sram_clk, me2_sram_clk, me3_sram_clk, rgmii_txc});
-    unknown[7] = unknown_bits({phy_mdc, rgmii_txd});
+    unknown[7] = unknown_bits({phy_mdc, phy_mdio, rgmii_txd});
   end
 
+  // Unknowns before the first release are listed but do not fail.
   always @(unknown or checking) begin
-    if (checking) begin
-      for (int group = 0; group < GROUPS; group++) begin
-        if (unknown[group]) begin
-          if (unknown_events[group] == 0) $display("first X or Z on %s at %0t ps", group_name(group), $time);
-          unknown_events[group] = unknown_events[group] + 1;
-        end
+    for (int group = 0; group < GROUPS; group++) begin
+      if (unknown[group] && checking) begin
+        if (unknown_events[group] == 0) $display("first X or Z on %s at %0t ps", group_name(group), $time);
+        unknown_events[group] = unknown_events[group] + 1;
+      end else if (unknown[group] && $time > 0) begin
+        if (early_events[group] == 0)
+          $display("before the first release: X or Z on %s at %0t ps", group_name(group), $time);
+        early_events[group] = early_events[group] + 1;
       end
     end
   end
 
+  // SRAM address pins carry data and are only counted
+  integer address_events = 0;
+
   always @(me1_sram_addr or me2_sram_addr or me3_sram_addr or checking) begin
     if (checking && unknown_bits({me1_sram_addr, me2_sram_addr, me3_sram_addr})) begin
       if (address_events == 0)
-        $display("first X or Z on the SRAM address pins at %0t ps: %h %h %h", $time, me1_sram_addr,
+        $display("SRAM address pins first X or Z at %0t ps: %h %h %h", $time, me1_sram_addr,
                  me2_sram_addr, me3_sram_addr);
       address_events = address_events + 1;
     end
   end
+
+  // Every cycle of its clock, each group below must be 0 or 1 while enabled. The pins are
+  // enabled from the first release on, through the loss of the crossing clock; the signals
+  // of a clock domain while that domain is out of reset.
+  logic configured = 1'b0;
+
+  initial #2us configured = 1'b1;
+
+  known_check #(.WIDTH(5), .NAME("pins fc_busy, led")) pins_management (
+    .clk(osc_25m), .enable(checking), .value({fc_busy, led})
+  );
+
+  known_check #(.WIDTH(6), .NAME("pins SRAM we_n, out lanes (core clock)")) pins_core (
+    .clk(dut.core_clk), .enable(checking),
+    .value({me1_sram_we_n, me2_sram_we_n, me3_sram_we_n, out_lane_p[2:0]})
+  );
+
+  known_check #(.WIDTH(5), .NAME("pins out lanes (right edge clock)")) pins_lanes (
+    .clk(dut.right_eclk), .enable(checking), .value(out_lane_p)
+  );
+
+  known_check #(.WIDTH(8), .NAME("pins rgmii_tx_ctl, rgmii_txd, phy_mdc, phy_mdio, phy_reset_n"))
+  pins_ethernet (
+    .clk(dut.eth_clk), .enable(checking),
+    .value({rgmii_tx_ctl, rgmii_txd, phy_mdc, phy_mdio, phy_reset_n})
+  );
+
+  // bx_rst, core_rst, left_rst, right_rst, eth_rst, four locks, edge-clock stops and divider
+  // resets, crossing_locked, trigger_running, eth_locked, BC0 counter clears, management bus
+  known_check #(.WIDTH(21), .NAME("management: resets, locks, start-up, status, bus strobes"))
+  management (
+    .clk(osc_25m), .enable(configured),
+    .value({dut.bx_rst, dut.core_rst, dut.left_rst, dut.right_rst, dut.eth_rst,
+            dut.core_lock, dut.left_lock, dut.right_lock, dut.eth_lock,
+            dut.left_eclk_stop, dut.left_divider_reset, dut.right_eclk_stop,
+            dut.right_divider_reset, dut.crossing_locked, dut.trigger_running, dut.eth_locked,
+            dut.clear_bc0_early, dut.clear_bc0_late, dut.mgmt_host_valid, dut.mgmt_host_done,
+            dut.mgmt_host_error})
+  );
+
+  known_check #(.WIDTH(12), .NAME("crossing: BX counter")) crossing (
+    .clk(dut.bx_clk), .enable(!dut.bx_rst), .value(dut.bx_counter)
+  );
+
+  // strobes, run and slot, valids, host bus, SRAM controls and BUSY of the core domain
+  known_check #(.WIDTH(25 + LANES), .NAME("core: strobes, run, slot, valids, host bus, SRAM, busy, lanes up"))
+  core (
+    .clk(dut.core_clk), .enable(!dut.core_rst),
+    .value({dut.resync, dut.l1a, dut.ec0, dut.in_run, dut.in_slot, dut.out_valid, dut.raw_valid,
+            dut.inject_enable, dut.core_host_valid, dut.core_host_done, dut.core_host_error,
+            dut.unit_valid, dut.readout_valid, dut.lanes_valid, dut.unit_done, dut.readout_done,
+            dut.lanes_done, dut.sram_we, dut.sram_drive, dut.busy, dut.in_lane_up})
+  );
+
+  known_check #(.WIDTH(4), .NAME("left frame: resync, host bus")) left_frame (
+    .clk(dut.left_frame_clk), .enable(!dut.left_rst),
+    .value({dut.left_resync, dut.left_host_valid, dut.left_host_done, dut.left_host_error})
+  );
+
+  known_check #(.WIDTH(4), .NAME("right frame: resync, host bus")) right_frame (
+    .clk(dut.right_frame_clk), .enable(!dut.right_rst),
+    .value({dut.right_resync, dut.right_host_valid, dut.right_host_done, dut.right_host_error})
+  );
+
+  known_check #(.WIDTH(4), .NAME("Ethernet: request, response, event pop, link")) ethernet (
+    .clk(dut.eth_clk), .enable(!dut.eth_rst),
+    .value({dut.req_valid, dut.rsp_valid, dut.event_pop, dut.link_up})
+  );
 
   // release times of the domain resets
   time left_release, right_release, core_release, bx_release;
@@ -138,6 +260,15 @@ module tb_top;
   always @(negedge dut.right_rst) right_release = $time;
   always @(negedge dut.core_rst) core_release = $time;
   always @(negedge dut.bx_rst) bx_release = $time;
+
+  // traffic seen in the core
+  integer words = 0;
+  integer lanes_up_most = 0;
+
+  always @(posedge dut.core_clk) begin
+    if (dut.out_valid === 1'b1 && dut.in_run === 1'b1) words = words + 1;
+    if ($countones(dut.in_lane_up) > lanes_up_most) lanes_up_most = $countones(dut.in_lane_up);
+  end
 
   // phase of a frame clock's rising edge after a crossing clock edge, in ps
   task automatic frame_phase(output integer left, output integer right);
@@ -155,15 +286,56 @@ module tb_top;
   task automatic wait_running(input string when);
     time limit;
     limit = $time + 64'd60_000_000;
-    while (!dut.reset_control.trigger_running && $time < limit) @(posedge osc_25m);
-    check(dut.reset_control.trigger_running == 1'b1, {"trigger path running ", when});
-    while (dut.bx_rst && $time < limit) @(posedge osc_25m);
+    while (dut.reset_control.trigger_running !== 1'b1 && $time < limit) @(posedge osc_25m);
+    check(dut.reset_control.trigger_running, {"trigger path running ", when});
+    while (dut.bx_rst !== 1'b0 && $time < limit) @(posedge osc_25m);
     check(left_release < core_release && right_release < core_release,
           $sformatf("frame resets released before the core %s (left %0t, right %0t, core %0t)",
                     when, left_release, right_release, core_release));
     check(core_release < bx_release,
           $sformatf("core reset released before the crossing %s (core %0t, crossing %0t)",
                     when, core_release, bx_release));
+  endtask
+
+  // RESYNC, training in the idle, then data with L1As and EC0
+  task automatic traffic(input string when);
+    integer words_before;
+    words_before = words;
+    command(1);
+    repeat (160) @(posedge bx_clk_p);
+    check(dut.in_run, {"trigger path in run after the RESYNC ", when});
+    command(2);
+    repeat (7) @(posedge bx_clk_p);
+    command(3);
+    repeat (5) @(posedge bx_clk_p);
+    command(2);
+    repeat (100) @(posedge bx_clk_p);
+    check(words > words_before, $sformatf("core words in run %s (%0d)", when, words - words_before));
+    $display("lanes up %s: %0d of %0d", when, $countones(dut.in_lane_up), LANES);
+  endtask
+
+  function automatic string summary();
+    return $sformatf("%0d passed, %0d failed", passed, failed);
+  endfunction
+
+  task automatic finish;
+    for (int group = 0; group < GROUPS; group++)
+      check(unknown_events[group] == 0, $sformatf("%s never X or Z after the first release (%0d events)",
+                                                  group_name(group), unknown_events[group]));
+    pins_management.report(passed, failed);
+    pins_core.report(passed, failed);
+    pins_lanes.report(passed, failed);
+    pins_ethernet.report(passed, failed);
+    management.report(passed, failed);
+    crossing.report(passed, failed);
+    core.report(passed, failed);
+    left_frame.report(passed, failed);
+    right_frame.report(passed, failed);
+    ethernet.report(passed, failed);
+    $display("SRAM address pins X or Z after the first release: %0d events", address_events);
+    $display("most lanes up at once: %0d of %0d", lanes_up_most, LANES);
+    $display("%s", summary());
+    $finish;
   endtask
 
   integer left_phase_first, right_phase_first, left_phase_relock, right_phase_relock;
@@ -178,24 +350,18 @@ module tb_top;
     $display("frame clocks after the first lock: left %0d ps, right %0d ps after the crossing edge",
              left_phase_first, right_phase_first);
 
+    // planted unknowns, one at a pin and one on a core strobe
     if ($test$plusargs("fault_x_we")) force dut.me1_sram.half_we = 1'bx;
+    if ($test$plusargs("fault_x_strobe")) force dut.l1a = 1'bx;
 
-    // traffic: BC0, RESYNC, L1As and EC0
     command(0);
     repeat (20) @(posedge bx_clk_p);
-    command(1);
-    repeat (50) @(posedge bx_clk_p);
-    command(2);
-    repeat (7) @(posedge bx_clk_p);
-    command(3);
-    repeat (5) @(posedge bx_clk_p);
-    command(2);
-    repeat (200) @(posedge bx_clk_p);
-    check(dut.bx_counter != 12'd0 && !unknown_bits(dut.bx_counter), "BX counter runs in the core domain");
+    traffic("after configuration");
+    check(dut.bx_counter != 12'd0 && !unknown_bits(dut.bx_counter), "BX counter runs");
+    if ($test$plusargs("short")) finish();
 
     // crossing clock lost for 3 us: every trigger domain in reset, Ethernet and registers not
     loss_before = dut.reset_control.counter[0];
-    checking = 1'b0;
     @(negedge bx_clk_p);
     bx_running = 1'b0;
     #3us;
@@ -213,7 +379,6 @@ module tb_top;
     #2us;
     wait_running("after the relock");
     #1us;
-    checking = 1'b1;
     frame_phase(left_phase_relock, right_phase_relock);
     $display("frame clocks after the relock: left %0d ps, right %0d ps after the crossing edge",
              left_phase_relock, right_phase_relock);
@@ -222,23 +387,54 @@ module tb_top;
     check(right_phase_relock - right_phase_first <= 5 && right_phase_first - right_phase_relock <= 5,
           "right frame clock on the same edge-clock cycle after the relock");
 
-    command(1);
-    repeat (300) @(posedge bx_clk_p);
-
-    for (int group = 0; group < GROUPS; group++)
-      check(unknown_events[group] == 0, $sformatf("%s never X or Z after reset (%0d events)",
-                                                  group_name(group), unknown_events[group]));
-    $display("SRAM address pins X or Z after reset: %0d events", address_events);
-    $display("%0d passed, %0d failed", passed, failed);
-    $finish;
+    traffic("after the relock");
+    finish();
   end
 
   initial begin
-    #200us;
+    #250us;
     $display("FAIL: watchdog");
-    $display("%0d passed, %0d failed", passed, failed + 1);
+    failed = failed + 1;
+    $display("%s", summary());
     $finish;
   end
+
+endmodule
+
+
+// Counts the cycles in which a group of signals was checked and those with an X or Z bit.
+module known_check #(
+  parameter int WIDTH = 1,
+  parameter string NAME = ""
+) (
+  input logic             clk,
+  input logic             enable,
+  input logic [WIDTH-1:0] value
+);
+
+  integer cycles = 0;
+  integer unknown_cycles = 0;
+
+  always @(posedge clk) begin
+    if (enable === 1'b1) begin
+      cycles = cycles + 1;
+      if ((^value) === 1'bx) begin
+        if (unknown_cycles == 0) $display("first X or Z on %s at %0t ps: %b", NAME, $time, value);
+        unknown_cycles = unknown_cycles + 1;
+      end
+    end
+  end
+
+  // A group that was never checked fails as well.
+  task automatic report(inout integer passed, inout integer failed);
+    if (cycles > 0 && unknown_cycles == 0) begin
+      passed = passed + 1;
+      $display("ok: %s known in all %0d cycles checked", NAME, cycles);
+    end else begin
+      failed = failed + 1;
+      $display("FAIL: %s unknown in %0d of %0d cycles checked", NAME, unknown_cycles, cycles);
+    end
+  endtask
 
 endmodule
 
