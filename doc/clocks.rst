@@ -107,6 +107,14 @@ lane PLL's own VCO divided by 14, it has one fixed phase against both the edge c
 crossing clock. ``ALIGNWD`` of the CLKDIVF and of the IDDR71B is pulsed by the lane receivers
 in the frame domain to slip the word boundary.
 
+The alignment FIFOs write their entries and the output lanes check their entry tags at the
+falling edge of the frame clock, three bits (5.3 ns) before the next rising edge. That edge
+depends on the duty cycle of the divide by 3.5, which we take as high for four edge clock
+half periods and low for three, as in the simulation model. The data sheet does not give
+it, so it must be checked on the board. With the opposite duty the falling edge would come
+four bits before the rising edge. The FIFO writes would then have 5.3 ns from the gearbox
+output instead of 7.1 ns, and the tag check would keep 7.1 ns before the read.
+
 The ``STOP`` and ``RST`` strobes reach the ECLKSYNCB and CLKDIVF over general routing, and
 their routed delay decides which edge clock cycle they hit. The registers that drive them must
 therefore sit next to the side's clock tiles (X0/Y46 and X126/Y46). Without a placement

@@ -31,10 +31,12 @@ The receiver keeps the bit order of the wire, with the first bit in ``q[6]``, so
 word is the specification's ``{data[5:0], parity}``.
 
 The idle sequence (frame 1 ``1101000``, frame 2 ``0010111``) has 14 distinct seven-bit
-windows, one for each bit offset. The receiver looks every word up in that table. While the
-sampling point is clean and the idle is on the lane, consecutive words are windows seven
-bits apart, whatever the word alignment. A frame that breaks this rule is a frame error,
-which covers every parity error of the idle and more. Training is scored by these errors.
+windows, one for each bit offset. While the sampling point is clean and the idle is on the
+lane, consecutive words are windows seven bits apart, whatever the word alignment. Frame 2
+is frame 1 inverted, so the window seven bits after a window is its inverse. The receiver
+therefore checks that a word is one of the 14 windows and that the next word is its
+inverse. A frame that breaks this rule is a frame error, which covers every parity error of
+the idle and more. Training is scored by these errors.
 
 Training after a resync runs through these steps:
 
@@ -53,15 +55,22 @@ Training after a resync runs through these steps:
    on a frame boundary. Window 0 is frame 1, so the same step fixes the frame order.
 4. Check 16 frames of exact idle in the found order. A failure in steps 3 or 4 starts the
    walk again at once, because the idle is known to be there. When the delay has left the
-   range 32 to 79 it is reloaded first and the receiver waits for a clean block again,
+   range 16 to 111 it is reloaded first and the receiver waits for a clean block again,
    because the jump breaks a few frames that the walk would take for an edge.
 5. Wait for the first crossing that is not idle. It carries the link ID word, which is
    checked for parity and against the lane's expected board and link number. The lane is up
    from the next crossing on when the ID matched.
 
 The walk moves the delay from where the last training left it, so a retraining with the
-same cable normally ends on the same tap and slip. A tap outside 32 to 79 at a resync is
-reloaded with the default of 56 (``LOADN``), which keeps every walk inside the 128-tap line.
+same cable ends on the same tap and slip. This matters because a lane can train to two
+solutions about one bit apart, a tap in one eye with one slip or a tap in the next eye with
+the slip one less. They differ in latency by a bit and, at the gearbox boundary, by a whole
+frame. The tap register and the DELAYF count are therefore kept through the frame reset,
+and after a reset the receiver halts until the next resync. Training on the data stream
+would find random idle windows in it, take them for an edge and walk the delay away before
+the idle comes. A tap outside 16 to 111 is reloaded with the default of 56 (``LOADN``) at a
+reset or a resync, which keeps every walk inside the 128-tap line. Trainings from 56 end
+between about 26 and 104, so a trained tap is always kept.
 
 A lane in data that brings one crossing without a transition (two aligned frames all 0 or
 all 1, which no valid word can be because of the two parity rules) is marked stuck and stays
@@ -114,7 +123,10 @@ not depend on it, but the ``TRAIN_OFFSET`` default of 28 taps is half of an eye 
 Alignment FIFO
 --------------
 
-Each FIFO holds 32 entries of ``{up, frame}``, frame 1 at even addresses. The receiver
+Each FIFO holds 32 entries of ``{up, frame}``, frame 1 at even addresses. An entry is
+written at the falling edge of the frame clock, three bits before the next rising edge, in
+the cycle in which its word is on the IDDR71B outputs. Writing it at the next rising edge
+would add those three bits and half a frame more to the latency. The receiver
 starts writing at the link ID crossing and then writes every frame until the next resync,
 with ``up`` low outside a good data state, so a lane that drops out never leaves stale
 entries under a running read. While it waits for the ID it rewrites entries 0 and 1, so the
@@ -177,29 +189,50 @@ crossing is armed one cycle before it starts, in cycle ``RELEASE - 5``, so the s
 release that works is 5. A smaller setting acts as 5 and reads back as written. Every
 compare of the release schedule then lies in cycles 0 to 4094, below the saturation of the
 cycle count at 4095, so each happens once after a resync and the slot counter never stops.
-In practice one lowers ``RELEASE`` until the latest lane's check occupancy reaches 0, then
-adds one frame (two core cycles), because a retraining can move a lane's word by a bit and,
-at the gearbox boundary, by a whole frame. The check catches such a move, but the lane is
-then lost until the next resync. The testbench sets the release at the earliest cycle and
-uses 430 or 431 for a sender latency of two crossings and 270 ns of skew.
+In practice one lowers ``RELEASE`` until the check fails (link error, or an occupancy that
+is not ready), and sets it one core cycle above the lowest setting that passes. The first
+flop of the pointer synchronizer samples at the same core clock edge that reads the ID
+crossing's frame 2 entry, and the entry and the pointer copy are written at the same frame
+clock edge. The lowest passing setting therefore reads that entry between 0 and one core
+cycle after its write, and the extra cycle leaves 8.3 to 16.6 ns. That covers the routed
+difference between the pointer and the entry paths and a retraining that moves a lane by
+a bit. A lane keeps its tap and slip through resyncs and relocks, so it does not move by a
+whole frame. The testbench at the pins finds 423 to 426 as the lowest passing setting
+over a sweep of the latest lane's phase, for a sender latency of two crossings and 270 ns
+of skew.
 
 ``OUTPUT_START`` is the frame, after the right side's resync, of the first data frame on the
 output lanes. The lanes send idle until ``OUTPUT_START - 2``, the link ID (board number from
 ``BOARD``, link number equal to the output lane) in the two frames before it, and data from
 the output FIFO from then on. ``OUTPUT_START`` must be 258 or more, so that the idle lasts
-at least 128 crossings. The output FIFO takes the core's words only while ``in_run`` is
-high, two entries per crossing. Words that are still in the core pipeline at a resync reach
-the lanes before the release and are dropped, so the first entry after a resync is always
-the first word of the new run. The start occupancy therefore counts the entries written
-between that word and ``OUTPUT_START``, and it sets the latency. One steps ``OUTPUT_START``
-down until the start occupancy (synchronized) is two. One entry is also accepted by the
-window (1 to 30 after configuration), but one frame earlier the first pair of entries may
-still be in the synchronizer and the start fails with an occupancy of 0. ``OUTPUT_START``
-must therefore lie after the first output word of the run, which comes one core pipeline
-latency after the release. Frame 1 carries ``out_word[59:30]`` and frame 2
-``out_word[29:0]``; lane l sends bits ``[29 - 6l : 24 - 6l]`` of each half, with the parity
-rule of the input lanes. The output frame may start on any frame clock cycle, so the output
-waits at most one frame.
+at least 128 crossings. The output FIFO takes the core's words while ``in_run`` is high,
+two entries per crossing, but not in the cycle of the core resync, whose frame 2 the
+restart of the write pointer would lose. Words still in the core pipeline at a resync are
+dropped, so the first entry after a resync is always the first word of the new run.
+
+Every entry carries a tag, a written bit and the lap of its write pointer. Until the first
+word of a run the core side keeps rewriting entry 0 as not written. The frame side samples
+the tag of the entry it reads at the falling frame clock edge, three bits (5.3 ns) before
+the ODDR71B takes the entry at the rising edge. An entry that is not marked written in the
+read pointer's lap was not written at least 5.3 ns earlier in this lap. It goes out as the
+idle frame of its position, so a stale word never reaches the pins, and a frame 1 entry
+counts an output slip. This also ends each run cleanly. After the core resync the previous
+run's read goes on until the right side's resync and meets the entries that the core no
+longer wrote. The check at ``OUTPUT_START`` is the start error. One lowers
+``OUTPUT_START`` until the start error appears and takes the lowest setting without it,
+which leaves between 5.3 and 17.8 ns from the write of the first entry to its read. The
+tag takes the same LUT RAM read path as the data, so on the board the check includes the
+routed delay of that path. ``OUTPUT_START`` must lie after the first output word of the
+run, which comes one core pipeline latency after the release. The lane testbench finds
+288 or 289, and the testbench at the pins 293 to 295.
+
+The start occupancy in the output lanes' ``STATUS`` is the synchronized write pointer
+minus the read pointer at the start frame. It lags the writes by about two frames and is
+for information only.
+
+Frame 1 carries ``out_word[59:30]`` and frame 2 ``out_word[29:0]``. Lane l sends bits
+``[29 - 6l : 24 - 6l]`` of each half, with the parity rule of the input lanes. The output
+frame may start on any frame clock cycle, so the output waits at most one frame.
 
 Latency
 ~~~~~~~
@@ -215,27 +248,62 @@ Frame 1 to the middle of its last bit              11.6      11.6
 DELAYF setting (assumed 25 ps a tap, up to 127)    3.2       0
 Wait for the gearbox word boundary (0 to 6 bits)   10.7      0
 Word to the IDDR71B outputs at the next SCLK edge  11.6      11.6
-FIFO write at the next frame edge                  12.5      12.5
+FIFO write at the falling frame clock edge         7.1       7.1
 Frame 2 must be written before slot 1              4.2       4.2
-FIFO write to read (assumed)                       2.0       2.0
+Release one core cycle above the earliest          8.3       8.3
 Wait for the core cycle grid                       8.3       0
-Total                                              64.5      42.3
-Core cycles                                        7.8       5.1
+Total                                              65.5      43.3
+Core cycles                                        7.9       5.2
 ================================================== ========= ==========
 
 The architecture's latency table gives 5 core cycles to these steps ("frame 1 arrival,
-IDDR71B and frame register" 3, "worst-case wait for the release cycle, FIFO read" 2). That
-is the best case here. The worst case is about 3 cycles more, mainly the gearbox word
-boundary, which follows the cable length and can be up to 6 bits, and the rule that frame 2
-is read in slot 1 only 8.3 ns after frame 1 although it arrives 12.5 ns later. The
-testbench measured 5.3 to 7.3 core cycles over its lane phases.
+IDDR71B and frame register" 3, "worst-case wait for the release cycle, FIFO read" 2). The
+best case here is close to that, and the worst case is about 3 cycles more. Most of the
+difference is the gearbox word boundary, which follows the cable length and can be up to 6
+bits, and the rule that frame 2 is read in slot 1 only 8.3 ns after frame 1 although it
+arrives 12.5 ns later.
 
-On the output side, from the start of the ``out_valid`` cycle to the first bit at the pin, the
-steps are the FIFO write (8.3 ns), the write-to-read time (2.0 ns, assumed), the wait for
-the output frame (up to 12.5 ns), the ODDR71B (one frame and half a bit, 13.4 ns) and the
-output buffer (1.0 ns, assumed), 37.2 ns or 4.5 core cycles at worst. The testbench measured
-6.7 to 8.5 core cycles with ``OUTPUT_START`` set for a start occupancy of two synchronized
-entries, so the output start rule above costs up to about 4 cycles over that minimum.
+On the output side, from the start of the ``out_valid`` cycle to the first bit at the pin,
+the steps are the FIFO write at the end of that cycle (8.3 ns), the wait for the first
+output frame that passes the tag check (5.3 to 17.8 ns), the ODDR71B (one frame and half a
+bit, 13.4 ns) and the output buffer (1.0 ns, assumed). That is 28.0 to 40.5 ns, or 3.4 to
+4.9 core cycles, against 5 in the architecture's table.
+
+The figures below were measured in simulation, without routed delays. The lane testbench
+(``tests/unit/lanes/run.sh``, seven divider start edges) sets the release from the
+receivers' arrival times with only 2 ns of margin, so its input figures lie below those of
+the rule. The testbench at the pins (``tests/top_tb/run.sh LONG``, the latest lane swept
+over 25 ns in 1 ns steps) commissions both settings by the rules above. Before, the FIFO
+entries were written at the rising frame clock edge, the release was set two cycles above
+the last setting with a check occupancy of 0, and ``OUTPUT_START`` gave a synchronized
+start occupancy of two.
+
+=============================================== ================ ===============
+Measured, core cycles                           Before           Now
+=============================================== ================ ===============
+Lane testbench, pins to slot 0                  5.34 to 6.52     4.52 to 6.49
+Lane testbench, ``out_valid`` to the first bit  6.71 to 8.50     3.79 to 4.71
+Pins, latest lane to slot 0                     7.4 to 9.3       5.42 to 7.30
+Pins, output FIFO write to the first bit        6.7 to 7.2       3.21 to 3.71
+Pins, whole latency                             33.6 to 35.1     29.14 to 30.69
+=============================================== ================ ===============
+
+The whole latency at the pins is still over the specification's 27 core cycles (224.6 ns).
+Besides the lane figures, the core took 20 cycles from slot 0 to the output FIFO write in
+that run, against 16 in the architecture's table.
+
+Size
+----
+
+A synthesis of the lane I/O alone (yosys ``synth_ecp5``, top ``tf_lanes``) gives 14,777
+LUT4, 2,498 CCU2C and 124 TRELLIS_DPR16X4, about 19,800 LUTs, against 5,200 in the
+architecture's resource table. Synthesized alone, a receiver takes 382 LUT4 and 74 CCU2C,
+an alignment FIFO 64 LUT4 and 23 CCU2C, and an output lane 101 LUT4 and 17 CCU2C. With the
+host read data tied off, the lane I/O drops to about 11,700 LUTs, so the 135 counters of 16
+bits and the three register read multiplexers take about 8,000 LUTs. The idle window check
+now needs one 7-input hit function and an inverse compare instead of a 14-entry lookup with
+its index, which brought a receiver from 440 to 382 LUT4. Getting near 10,000 would need the
+counters and their read path in block RAM and a smaller training engine.
 
 Counters
 --------
@@ -258,8 +326,7 @@ valid pattern        side frame   data crossings of an up lane with good parity 
                                   nonzero word
 trainings            side frame   trainings that passed the idle check
 FIFO underflow       core         crossings after the check with a negative occupancy
-output slips         right frame  output words started with the occupancy outside the
-                                  output window
+output slips         right frame  frame 1 entries read after the start with a stale tag
 ==================== ============ ========================================================
 
 The specification puts the counters in the management domain. Here they stay in their own
@@ -277,9 +344,9 @@ at least 2.56 us.
 ============ =============================================================================
 Reset        What the lane I/O does
 ============ =============================================================================
-left frame   The CSC receivers reload tap 56 and wait for the idle, so the lanes stay down
-             until the next RESYNC. Their FIFOs are filled with entries marked down while
-             the core reads on.
+left frame   The CSC receivers keep their tap (reloading 56 only outside 16 to 111) and
+             halt until the next RESYNC, so the lanes stay down until then. Their FIFOs
+             are filled with entries marked down while the core reads on.
 right frame  The same for the DT receivers. The output lanes send idle during the reset and
              after it until the next RESYNC.
 core         ``in_run`` falls and the lanes are no longer read until the release after the
@@ -340,7 +407,8 @@ Register Name       Access Fields
 0x7      SIGNAL     r      [0] signal detect
 ======== ========== ====== ==================================================================
 
-The state codes are 0 PRBS, 1 waiting for the idle, 2 walking up, 3 walking down, 4 moving
+The state codes are 0 halted (PRBS mode, or after a reset until the next resync), 1 waiting
+for the idle, 2 walking up, 3 walking down, 4 moving
 to the chosen tap, 5 aligning, 6 idle check, 7 waiting for the ID, 8 data. The frame order is
 the parity of the side's frame count in which frame 1 arrives; with the slip it can be
 compared with the values recorded at the first lock.
@@ -355,9 +423,9 @@ Domain Unit  Register           Access Fields
 0, 1   255   0x1 FRAME_COUNT    r      [11:0] frames since the side's resync, saturating
 1      255   0x2 OUTPUT_START   rw     [11:0] first output data frame after resync, 320
 1      255   0x3 BOARD          rw     [5:0] board number of the output link ID, 0
-1      255   0x4 OUTPUT_WINDOW  rw     [4:0] lowest, [12:8] highest start occupancy, 1 and 30
 1      32-36 0x0 CONTROL        rw     [0] PRBS-7 generator, 0
-1      32-36 0x1 STATUS         r      [4:0] occupancy at the start, [8] start error
+1      32-36 0x1 STATUS         r      [4:0] synchronized occupancy at the start, [8] start
+                                        error (stale tag of the first entry)
 1      32-36 0x2 SLIPS          rc     [15:0] output slips
 ====== ===== ================== ====== ====================================================
 
@@ -381,17 +449,17 @@ Clock crossings
 ================================ ============================================ ===============================
 From, to                         Signal                                       Method
 ================================ ============================================ ===============================
-frame, core                      FIFO entries                                 written one frame, read on the
-                                                                              fixed cadence from ``RELEASE``;
-                                                                              the write-to-read time is set by
-                                                                              the release and must be bounded
-                                                                              in the routed delays
+frame, core                      FIFO entries                                 written at the falling frame
+                                                                              edge, read on the fixed cadence
+                                                                              from ``RELEASE``, at least one
+                                                                              core cycle after the write
 frame, core                      FIFO write pointer                           6-bit Gray, two flops, status
                                                                               only
 core, right frame                output FIFO entries                          written per ``out_valid`` while
                                                                               ``in_run`` is high, read on
                                                                               every frame from
-                                                                              ``OUTPUT_START``
+                                                                              ``OUTPUT_START``, tag checked
+                                                                              5.3 ns before the read
 core, right frame                output FIFO write pointer                    6-bit Gray, two flops, status
                                                                               only
 frame, core, from the controller resync strobes                               one per domain, delivered by the
@@ -404,7 +472,13 @@ any, host bridge                 register ports                               on
 Every frame and core clock comes from the crossing clock with a fixed phase, so the FIFO
 occupancies, and the latency, are set by the cable lengths and the two settings only.
 nextpnr sees the two frame clocks and the core clock as unrelated, so the FIFO data paths
-must be bounded separately (below the write-to-read time of 2 ns assumed above).
+must be bounded separately. The input FIFO's entry and pointer paths must differ by well
+under the core cycle of margin that the release rule keeps. The output FIFO needs no such
+bound, because its tag takes the data's own path. The out-of-context run of one alignment
+FIFO (write clock at 107 MHz, core clock at 160 MHz) reached 174.5 MHz on the write side,
+whose entries and pointer copy are written at the falling edge, and 167.9 MHz on the core
+side. One receiver, with a register in place of the DELAYF and IDDR71B (nextpnr packs them
+only at a pin), reached 165.9 MHz against 107 MHz.
 
 Tests
 -----
@@ -423,6 +497,8 @@ skews spread over 0 to 270 ns, a random bit phase and 60 ps of jitter. Each run 
   latency is the same after every resync;
 - the FIFO occupancies at the check, with the latest lane at no more than two frames;
 - the output lanes' idle, link ID and data order, and a constant latency;
+- the earliest ``OUTPUT_START`` without a start error, found downwards from a start with two
+  synchronized entries, with the start error and output slips one frame earlier;
 - one crossing with both parity bits wrong counts two error words, and a write clears them;
 - a lane held high and a lane held low for 60 crossings in mid-traffic count one error word
   per crossing and one signal loss, drop signal detect and go down, while the other lanes
@@ -440,7 +516,16 @@ skews spread over 0 to 270 ns, a random bit phase and 60 ps of jitter. Each run 
 - PRBS-7 on a DT lane (no errors, then exactly six bit errors for two flipped bits) and on
   an output lane.
 
+``tests/top_tb/run.sh LONG`` also loses the crossing clock twice at each of the seven
+divider start edges and requires the next resync to bring every lane back with the slip
+and frame order of the first lock, with no rerun of the start-up, and the output word at
+the same position and latency as before. Every run also requires each training to end with
+the receiver's tap register equal to the delay line's own count. All 14 relocks passed, each on the first resync
+after it, with no slip mismatch counted. Before the receivers kept their tap and halted
+after a reset, 7 of the 14 reran the start-up after every resync.
+
 The models assume the bit order of the IDDR71B and ODDR71B (first bit in ``Q0`` and ``D0``),
-the direction of the ``ALIGNWD`` slip, the DELAYF step, the setup and hold window and the
-gearbox latencies. The receiver does not depend on the slip direction or the step, but the
-latency figures above do.
+the direction of the ``ALIGNWD`` slip, the DELAYF step, the setup and hold window, the
+gearbox latencies and the duty cycle of the divide by 3.5 (high for four edge clock half
+periods), on which the falling-edge writes and tag checks depend. The receiver does not
+depend on the slip direction or the step, but the latency figures above do.

@@ -62,13 +62,15 @@ Step  What happens                                                         Time
 4     32 management cycles later the side is up, its lanes armed for the   + 1.3 us
       bit-slip check
 5     32 cycles after both sides are up, the core reset is released        + 1.3 us
-6     32 cycles later the crossing reset is released, the trigger path     + 1.3 us
-      runs
+6     32 cycles later the crossing reset is released                       + 1.3 us
+7     32 cycles later the crossing domain has left its reset, the trigger  + 1.3 us
+      path runs, ``led[3]`` comes on and BUSY may fall
 ===== ==================================================================== ==========
 
-The whole sequence takes about 1.005 ms. The 32-cycle gaps (1.28 us) are longer than any
-domain's synchronizers and 16-cycle hold, so the domains leave reset in the order frame,
-core, crossing. The lanes then hunt for the idle word, which comes after the next RESYNC.
+The whole sequence takes about 1.006 ms. The 32-cycle gaps (1.28 us) are longer than any
+domain's synchronizers and 16-cycle hold (18 crossings, 0.45 us, for the crossing domain),
+so the domains leave reset in the order frame, core, crossing, and the trigger path is
+reported running only once the crossing domain is out of reset. The lanes then hunt for the idle word, which comes after the next RESYNC.
 
 Each side's start-up runs in ``tf_gear_startup`` on that side's ``gear_clk40``, the lane
 PLL's VCO divided by 14. It is started by a toggle from the management domain and answers
@@ -118,10 +120,15 @@ as its reference. After every later start-up of a side, the first training of ea
 lanes is compared with the reference.
 
 A mismatch on any lane of a side is counted, and the side's start-up is run again, up to
-``RERUN_LIMIT`` times in a row (3 after configuration). After that the side stays up and the
-status register shows that it has given up, until the side next loses its lock. A matching
-lane resets the run of reruns. A rerun takes the side's lanes down until the next RESYNC,
-because the senders send their idle word only after a RESYNC.
+``RERUN_LIMIT`` times (3 after configuration). After that the side stays up and the status
+register shows that it has given up. Only a new lock starts the count of reruns again (a
+loss of the crossing clock or of the side's lock, or a restart), so the limit also holds
+when some lanes of a side agree and others do not. A rerun takes the side's lanes down until
+the next RESYNC, because the senders send their idle word only after a RESYNC.
+
+A lane can train to two solutions about one bit apart (``doc/lanes.rst``, Receiver). The
+receivers keep their delay tap through the frame reset and halt until the next resync, so
+a relock trains again from the tap of the first lock and finds the same slip and order.
 
 Resync and release
 ------------------
@@ -171,7 +178,7 @@ Offset Name              Access Contents
                                 check given up, 22 right check given up, 26:23 left reruns,
                                 30:27 right reruns
 0x001  CONTROL           write  0 restart the trigger path, 1 clear the bit-slip references
-0x002  RERUN_LIMIT       r/w    3:0, reruns in a row after a bit-slip mismatch (3)
+0x002  RERUN_LIMIT       r/w    3:0, reruns after bit-slip mismatches within one lock (3)
 0x003  SLIP_CHECK        read   25:0, lanes whose last check found another slip or order
 0x004  BX_COUNTER        read   11:0, BX counter, sampled continuously
 0x005  EVENT_COUNTER     read   23:0, event counter, sampled continuously
@@ -189,7 +196,7 @@ Offset Name              Access Contents
 ====== ================= ====== ===============================================================
 
 Trigger states are 0 down, 1 waiting for the sides, 2 releasing the core, 3 releasing the
-crossing and 4 running. Side states are 0 down, 1 starting, 2 releasing and 3 up.
+crossing (steps 6 and 7) and 4 running. Side states are 0 down, 1 starting, 2 releasing and 3 up.
 
 The BX and event counters run on the crossing clock. BC0 sets the BX counter to 0 in the
 crossing that carries it, and the first BC0 after a crossing reset is not counted early,

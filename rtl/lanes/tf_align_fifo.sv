@@ -49,19 +49,21 @@ module tf_align_fifo (
   logic [7:0] entry_in;
 
   assign writing    = write || write_rst;
-  assign entry_in   = write_rst ? '0 : write_data;
+  assign entry_in   = {write_data[7] && !write_rst, write_data[6:0]};
   assign write_next = (write_rewind && !write_rst) ? '0 : write_pointer + 6'd1;
 
   always_ff @(posedge write_clk) begin
+    if (write_restart) write_pointer <= '0;
+    else if (writing) write_pointer <= write_next;
+  end
+
+  // The entry and the pointer copy for the core side are written at the falling edge, half a
+  // frame after the gearbox word, because a full frame more would add to the latency.
+  always_ff @(negedge write_clk) begin
     if (writing) memory[write_pointer[4:0]] <= entry_in;
 
-    if (write_restart) begin
-      write_pointer <= '0;
-      write_gray    <= '0;
-    end else if (writing) begin
-      write_pointer <= write_next;
-      write_gray    <= write_next ^ (write_next >> 1);
-    end
+    if (write_restart) write_gray <= '0;
+    else if (writing) write_gray <= write_next ^ (write_next >> 1);
   end
 
   // write pointer into the core domain, status only

@@ -5,7 +5,8 @@
 // slips the gearbox until the idle frames land on frame boundaries, which also gives the frame
 // order. The first crossing that is not idle is the link ID word, and every frame from there
 // on goes to the alignment FIFO. A PRBS-7 mode freezes training and checks the raw bit stream.
-// The counters are outside the domain reset and keep their counts until a host write.
+// The counters and the delay tap are outside the domain reset, so a relock trains again from
+// the tap of the last training and finds the same tap and slip.
 module tf_lane_rx
   import tf_pkg::*;
 #(
@@ -59,8 +60,8 @@ module tf_lane_rx
   localparam int MARGIN = 8;
   localparam int ESCAPE_LIMIT = 20;
   localparam int ZONE_MIN = 3;
-  localparam int START_LOW = 32;
-  localparam int START_HIGH = 79;
+  localparam int START_LOW = 16;
+  localparam int START_HIGH = 111;
   localparam int VERIFY_FRAMES = 16;
 
   // signal detect window, 80 frames of 12.475 ns
@@ -84,12 +85,18 @@ module tf_lane_rx
   logic       delayed, move, direction, load, align, cflag;
   logic [6:0] q;   // q[6] first on the wire
 
+  // The tap follows the DELAYF counter, which no reset touches, so both start from the
+  // configuration value and keep the trained tap through a frame reset.
+  /* verilator lint_off PROCASSINIT */
+  logic [6:0] delay_tap = 7'(DEFAULT_TAP);
+  /* verilator lint_on PROCASSINIT */
+
   DELAYF #(
     .DEL_MODE("USER_DEFINED"),
     .DEL_VALUE(DEFAULT_TAP)
   ) delay (
     .A(pad),
-    .LOADN(~(rst | load)),
+    .LOADN(!load),
     .MOVE(move),
     .DIRECTION(direction),
     .Z(delayed),
@@ -118,47 +125,34 @@ module tf_lane_rx
     return IDLE_TWICE[27 - offset -: 7];
   endfunction
 
-  function automatic logic [3:0] next_window(input logic [3:0] index);
-    return (index >= 4'd7) ? index - 4'd7 : index + 4'd7;
-  endfunction
+  // The second idle frame is the first one inverted, so every window is the inverse of the
+  // window seven bits before it, and the 14 windows are distinct.
+  if (IDLE_FRAME2 != ~IDLE_FRAME1) begin : idle_check
+    $error("the frame check needs the second idle frame to be the first one inverted");
+  end
 
-  logic       hit;
-  logic [3:0] index;
+  logic hit;
 
-  // The 14 windows are distinct, so this is a plain 7-input table.
   always_comb begin
     unique case (q)
-      idle_window(0):  {hit, index} = {1'b1, 4'd0};
-      idle_window(1):  {hit, index} = {1'b1, 4'd1};
-      idle_window(2):  {hit, index} = {1'b1, 4'd2};
-      idle_window(3):  {hit, index} = {1'b1, 4'd3};
-      idle_window(4):  {hit, index} = {1'b1, 4'd4};
-      idle_window(5):  {hit, index} = {1'b1, 4'd5};
-      idle_window(6):  {hit, index} = {1'b1, 4'd6};
-      idle_window(7):  {hit, index} = {1'b1, 4'd7};
-      idle_window(8):  {hit, index} = {1'b1, 4'd8};
-      idle_window(9):  {hit, index} = {1'b1, 4'd9};
-      idle_window(10): {hit, index} = {1'b1, 4'd10};
-      idle_window(11): {hit, index} = {1'b1, 4'd11};
-      idle_window(12): {hit, index} = {1'b1, 4'd12};
-      idle_window(13): {hit, index} = {1'b1, 4'd13};
-      default:         {hit, index} = '0;
+      idle_window(0), idle_window(1), idle_window(2), idle_window(3), idle_window(4),
+      idle_window(5), idle_window(6), idle_window(7), idle_window(8), idle_window(9),
+      idle_window(10), idle_window(11), idle_window(12), idle_window(13): hit = 1'b1;
+      default: hit = 1'b0;
     endcase
   end
 
   // frame history and scores
   logic [6:0] q_last;
   logic       hit_last;
-  logic [3:0] index_last;
   logic       consistent, frame_error, frame_error_last, step_error;
 
-  assign consistent = hit && hit_last && index == next_window(index_last);
+  assign consistent = hit_last && q == ~q_last;
 
   always_ff @(posedge clk) begin
     delay_end        <= cflag;
     q_last           <= q;
     hit_last         <= hit;
-    index_last       <= index;
     frame_error      <= !consistent;
     frame_error_last <= frame_error;
   end
@@ -203,7 +197,7 @@ module tf_lane_rx
   logic [6:0]        next_tap;
 
   assign walking = state == PROBE_UP || state == PROBE_DOWN || state == SEEK;
-  assign next_tap = direction ? tap - 7'd1 : tap + 7'd1;
+  assign next_tap = direction ? delay_tap - 7'd1 : delay_tap + 7'd1;
 
   // Edge targets: the tap at an edge is two steps behind the mirror, and the sample goes
   // train_offset taps inside the clean side of that edge.
@@ -213,7 +207,7 @@ module tf_lane_rx
     else addend = -9'(LAG) - 9'(train_offset);
   end
 
-  assign target_sum = $signed({2'b00, tap}) + addend;
+  assign target_sum = $signed({2'b00, delay_tap}) + addend;
 
   function automatic logic [6:0] clip_tap(input logic signed [8:0] value);
     if (value[8]) return 7'd0;
@@ -223,9 +217,9 @@ module tf_lane_rx
 
   // A delay far from the middle reloads the default, so a walk stays inside the line.
   task automatic recenter;
-    if (tap < 7'(START_LOW) || tap > 7'(START_HIGH)) begin
+    if (delay_tap < 7'(START_LOW) || delay_tap > 7'(START_HIGH)) begin
       load <= 1'b1;
-      tap  <= 7'(DEFAULT_TAP);
+      delay_tap <= 7'(DEFAULT_TAP);
     end
   endtask
 
@@ -234,7 +228,7 @@ module tf_lane_rx
   // goes through WAIT instead, because the jump breaks a few frames and the walk would take
   // them for an edge.
   task automatic restart_walk;
-    if (tap < 7'(START_LOW) || tap > 7'(START_HIGH)) begin
+    if (delay_tap < 7'(START_LOW) || delay_tap > 7'(START_HIGH)) begin
       recenter();
       state        <= WAIT;
       block_frames <= '0;
@@ -246,7 +240,7 @@ module tf_lane_rx
       escape    <= 1'b1;
       count     <= '0;
       phase     <= 1'b1;
-      start_tap <= tap;
+      start_tap <= delay_tap;
     end
   endtask
 
@@ -256,10 +250,14 @@ module tf_lane_rx
     align <= 1'b0;
     first <= !first;
 
+    // The DELAYF steps as MOVE falls, also when a reset cuts the walk.
+    if (move) delay_tap <= next_tap;
+
+    // After a reset the receiver waits for the next resync. Training on the data stream
+    // could take random idle windows for an edge and walk the delay away from its tap.
     if (rst) begin
-      state         <= WAIT;
-      tap           <= 7'(DEFAULT_TAP);
-      direction     <= 1'b0;
+      recenter();
+      state         <= HALT;
       phase         <= 1'b0;
       slip          <= '0;
       order         <= 1'b0;
@@ -295,10 +293,7 @@ module tf_lane_rx
     end else begin
 
       // step engine: a MOVE pulse in one frame, the tap changes as it falls
-      if (walking) begin
-        phase <= !phase;
-        if (!phase && move) tap <= next_tap;
-      end
+      if (walking) phase <= !phase;
 
       unique case (state)
         HALT: ;
@@ -312,7 +307,7 @@ module tf_lane_rx
           if (block_frames == 3'd7) begin
             block_hits  <= '0;
             block_clean <= 1'b1;
-            start_tap   <= tap;
+            start_tap   <= delay_tap;
             phase       <= 1'b1;
             count       <= '0;
             if (block_clean && consistent) begin
@@ -338,22 +333,22 @@ module tf_lane_rx
           move <= 1'b1;
           direction <= 1'b0;
           if (escape) begin
-            if (step_error || tap == 7'd127) begin
+            if (step_error || delay_tap == 7'd127) begin
               count <= count + 5'd1;
-              if (count == 5'(ESCAPE_LIMIT) || tap == 7'd127) begin
+              if (count == 5'(ESCAPE_LIMIT) || delay_tap == 7'd127) begin
                 state <= WAIT;
                 move  <= 1'b0;
                 recenter();
               end
             end else if (count < 5'(ZONE_MIN)) begin
               escape    <= 1'b0;
-              start_tap <= tap - 7'(LAG);
+              start_tap <= delay_tap - 7'(LAG);
               count     <= 5'(LAG);
             end else begin
               target <= clip_tap(target_sum);
               state  <= SEEK;
             end
-          end else if (step_error || tap == 7'd127) begin
+          end else if (step_error || delay_tap == 7'd127) begin
             target    <= clip_tap(target_sum);
             state     <= SEEK;
             direction <= 1'b1;
@@ -371,7 +366,7 @@ module tf_lane_rx
           move      <= 1'b1;
           direction <= 1'b1;
           count     <= count + 5'd1;
-          if (count >= 5'(LAG) && (step_error || tap == 7'd0)) begin
+          if (count >= 5'(LAG) && (step_error || delay_tap == 7'd0)) begin
             target    <= clip_tap(target_sum);
             state     <= SEEK;
             direction <= 1'b0;
@@ -383,25 +378,25 @@ module tf_lane_rx
         end
 
         SEEK: if (phase) begin
-          if (tap == target) begin
+          if (delay_tap == target) begin
             state       <= ALIGN;
             frames_left <= 5'd4;
             align_tries <= '0;
           end else begin
             move      <= 1'b1;
-            direction <= tap > target;
+            direction <= delay_tap > target;
           end
         end
 
-        // Slip until the idle frames fall on frame boundaries; window 0 is frame 1.
+        // Slip until the idle frames fall on frame boundaries.
         ALIGN: begin
           frames_left <= frames_left - 5'd1;
           if (frames_left == 5'd0) begin
             if (!consistent) begin
               restart_walk();
-            end else if (index == 4'd0 || index == 4'd7) begin
-              first       <= index == 4'd7;
-              order       <= (index == 4'd7) ^ frame_count[0];
+            end else if (q == IDLE_FRAME1 || q == IDLE_FRAME2) begin
+              first       <= q == IDLE_FRAME2;
+              order       <= (q == IDLE_FRAME2) ^ frame_count[0];
               state       <= VERIFY;
               frames_left <= 5'(VERIFY_FRAMES - 1);
             end else if (align_tries == 3'd6) begin
@@ -509,5 +504,6 @@ module tf_lane_rx
   assign state_code = state;
   assign trained    = state == READY || state == DATA;
   assign lane_up    = state == DATA && id_match && !stuck;
+  assign tap        = delay_tap;
 
 endmodule

@@ -89,7 +89,6 @@ module tf_lanes
   localparam logic [3:0] SIDE_FRAME_COUNT   = 4'h1;
   localparam logic [3:0] SIDE_OUTPUT_START  = 4'h2;
   localparam logic [3:0] SIDE_BOARD         = 4'h3;
-  localparam logic [3:0] SIDE_OUTPUT_WINDOW = 4'h4;
 
   localparam logic [3:0] OUT_CONTROL = 4'h0;
   localparam logic [3:0] OUT_STATUS  = 4'h1;
@@ -123,12 +122,27 @@ module tf_lanes
   logic [LANES-1:0][7:0]   rx_write_data;
   logic [LANES-1:0]        rx_clear_errors, rx_clear_losses, rx_clear_valid, rx_clear_trainings;
   logic [LANES-1:0][15:0]  rx_errors, rx_valid_words, rx_losses, rx_trainings;
-  logic [LANES-1:0][7:0][31:0]      rx_words;
-  logic [CSC_LANES-1:0][7:0][31:0]  left_words;
-  logic [DT_LANES-1:0][7:0][31:0]   right_words;
 
-  assign left_words  = rx_words[CSC_LANES-1:0];
-  assign right_words = rx_words[LANES-1:CSC_LANES];
+  // Readable fields of a receiver. The host ports select the lane from these fields only, so
+  // that the constant bits of the 32-bit registers take no part in the lane multiplexer.
+  typedef struct packed {
+    logic        prbs_mode;
+    logic [11:0] expected_id;
+    logic [31:0] status;
+    logic [11:0] arrival;
+    logic [15:0] errors;
+    logic [15:0] losses;
+    logic [15:0] valid_words;
+    logic [15:0] trainings;
+    logic        signal_detect;
+  } rx_fields_t;
+
+  rx_fields_t [LANES-1:0]     rx_fields;
+  rx_fields_t [CSC_LANES-1:0] left_fields;
+  rx_fields_t [DT_LANES-1:0]  right_fields;
+
+  assign left_fields  = rx_fields[CSC_LANES-1:0];
+  assign right_fields = rx_fields[LANES-1:CSC_LANES];
 
   logic [11:0] left_frame_count, right_frame_count;
 
@@ -325,7 +339,7 @@ module tf_lanes
         default:           left_error = 1'b1;
       endcase
     end else if (left_host_addr[11:4] < 8'(CSC_LANES)) begin
-      rx_register(left_words[5'(left_host_addr[11:4])], left_host_addr[3:0], left_host_write,
+      rx_register(left_fields[5'(left_host_addr[11:4])], left_host_addr[3:0], left_host_write,
                   {left_host_wdata[16], left_host_wdata[11:0]},
                   left_rdata, left_error);
     end else begin
@@ -357,7 +371,6 @@ module tf_lanes
   /* verilator lint_off PROCASSINIT */
   logic [11:0]          output_start = 12'd320;
   logic [5:0]           board = '0;
-  logic [4:0]           out_occupancy_min = 5'd1, out_occupancy_max = 5'd30;
   logic [OUT_LANES-1:0] out_prbs_mode = '0;
   /* verilator lint_on PROCASSINIT */
   logic [7:0]  right_unit;
@@ -375,11 +388,10 @@ module tf_lanes
         SIDE_FRAME_COUNT:   begin right_rdata = 32'(right_frame_count); right_error = right_host_write; end
         SIDE_OUTPUT_START:  right_rdata = 32'(output_start);
         SIDE_BOARD:         right_rdata = 32'(board);
-        SIDE_OUTPUT_WINDOW: right_rdata = {19'd0, out_occupancy_max, 3'd0, out_occupancy_min};
         default:            right_error = 1'b1;
       endcase
     end else if (right_unit >= 8'(CSC_LANES) && right_unit < 8'(LANES)) begin
-      rx_register(right_words[3'(right_unit - 8'(CSC_LANES))], right_host_addr[3:0], right_host_write,
+      rx_register(right_fields[3'(right_unit - 8'(CSC_LANES))], right_host_addr[3:0], right_host_write,
                   {right_host_wdata[16], right_host_wdata[11:0]},
                   right_rdata, right_error);
     end else if (right_unit >= UNIT_OUTPUT && right_unit < UNIT_OUTPUT + 8'(OUT_LANES)) begin
@@ -419,11 +431,6 @@ module tf_lanes
             board            <= right_host_wdata[5:0];
             right_host_rdata <= 32'(right_host_wdata[5:0]);
           end
-          SIDE_OUTPUT_WINDOW: begin
-            out_occupancy_min <= right_host_wdata[4:0];
-            out_occupancy_max <= right_host_wdata[12:8];
-            right_host_rdata  <= {19'd0, right_host_wdata[12:8], 3'd0, right_host_wdata[4:0]};
-          end
           default: ;
         endcase
       end
@@ -437,20 +444,23 @@ module tf_lanes
 
   // Receiver registers of one lane, shared by both frame ports. A write to a counter register
   // clears it.
-  task automatic rx_register(input logic [7:0][31:0] words, input logic [3:0] register,
+  task automatic rx_register(input rx_fields_t fields, input logic [3:0] register,
                              input logic write, input logic [12:0] wdata,
                              output logic [31:0] rdata, output logic error);
     rdata = '0;
     error = 1'b0;
     unique case (register)
-      RX_CONTROL:   rdata = write ? {15'd0, wdata[12], 4'd0, wdata[11:0]} : words[0];
-      RX_STATUS:    begin rdata = words[1]; error = write; end
-      RX_ARRIVAL:   begin rdata = words[2]; error = write; end
-      RX_ERRORS:    rdata = words[3];
-      RX_LOSSES:    rdata = words[4];
-      RX_VALID:     rdata = words[5];
-      RX_TRAININGS: rdata = words[6];
-      RX_SIGNAL:    begin rdata = words[7]; error = write; end
+      RX_CONTROL: begin
+        if (write) rdata = {15'd0, wdata[12], 4'd0, wdata[11:0]};
+        else rdata = {15'd0, fields.prbs_mode, 4'd0, fields.expected_id};
+      end
+      RX_STATUS:    begin rdata = fields.status; error = write; end
+      RX_ARRIVAL:   begin rdata = 32'(fields.arrival); error = write; end
+      RX_ERRORS:    rdata = 32'(fields.errors);
+      RX_LOSSES:    rdata = 32'(fields.losses);
+      RX_VALID:     rdata = 32'(fields.valid_words);
+      RX_TRAININGS: rdata = 32'(fields.trainings);
+      RX_SIGNAL:    begin rdata = 32'(fields.signal_detect); error = write; end
       default:      error = 1'b1;
     endcase
   endtask
@@ -499,16 +509,12 @@ module tf_lanes
       end
     end
 
-    assign rx_words[lane][0] = {15'd0, prbs_mode, 4'd0, expected_id};
-    assign rx_words[lane][1] = {rx_received_id[lane], rx_order[lane], rx_slip[lane], rx_delay_end[lane],
-                                rx_tap[lane], rx_stuck[lane], rx_id_match[lane], rx_trained[lane],
-                                rx_lane_up[lane], rx_state[lane]};
-    assign rx_words[lane][2] = 32'(rx_arrival[lane]);
-    assign rx_words[lane][3] = 32'(rx_errors[lane]);
-    assign rx_words[lane][4] = 32'(rx_losses[lane]);
-    assign rx_words[lane][5] = 32'(rx_valid_words[lane]);
-    assign rx_words[lane][6] = 32'(rx_trainings[lane]);
-    assign rx_words[lane][7] = 32'(rx_signal_detect[lane]);
+    assign rx_fields[lane] = {prbs_mode, expected_id,
+                              rx_received_id[lane], rx_order[lane], rx_slip[lane], rx_delay_end[lane],
+                              rx_tap[lane], rx_stuck[lane], rx_id_match[lane], rx_trained[lane],
+                              rx_lane_up[lane], rx_state[lane],
+                              rx_arrival[lane], rx_errors[lane], rx_losses[lane], rx_valid_words[lane],
+                              rx_trainings[lane], rx_signal_detect[lane]};
 
     assign rx_clear_errors[lane]    = clear_errors;
     assign rx_clear_losses[lane]    = clear_losses;
@@ -518,11 +524,12 @@ module tf_lanes
     assign rx_prbs_mode[lane]       = prbs_mode;
   end
 
-  // Output lanes. Words still in the core pipeline at a resync come before the release and are
-  // dropped, so the first word in the output FIFO is always the first one of the new run.
+  // Output lanes. Words from the resync cycle on are dropped, so the first word in the output
+  // FIFO is always the first one of the new run. One in the resync cycle itself would lose its
+  // frame 2 to the restart of the write pointer.
   logic send_id, send_data, send_first, send_start, out_take;
 
-  assign out_take = out_valid && in_run;
+  assign out_take = out_valid && in_run && !resync;
 
   assign send_first = right_frame_odd == output_start[0];
   assign send_id    = output_armed && (right_frame_count == output_start - 12'd2
@@ -550,8 +557,6 @@ module tf_lanes
       .send_start,
       .board,
       .prbs_mode(out_prbs_mode[lane]),
-      .occupancy_min(out_occupancy_min),
-      .occupancy_max(out_occupancy_max),
       .pad(out_pad[lane]),
       .start_occupancy(out_start_occupancy[lane]),
       .start_error(out_start_error[lane]),
@@ -569,7 +574,7 @@ module tf_lanes
   logic unused_host_bits;
 
   assign unused_host_bits = ^{left_host_wdata[31:17], left_host_wdata[15:12],
-                              right_host_wdata[31:17], right_host_wdata[15:13], core_host_wdata[31:14]};
+                              right_host_wdata[31:17], right_host_wdata[15:12], core_host_wdata[31:14]};
 
   // host port, core clock
   logic [31:0] core_rdata;

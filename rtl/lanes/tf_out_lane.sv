@@ -1,10 +1,10 @@
 // Output lane: a core-to-frame FIFO and an ODDR71B, sending idle, the link ID word and data.
-// The core writes this lane's six bits of frame 1 and of frame 2 of every output word; writes
-// run free from the core resync and wrap every 16 crossings. The frame side starts reading at
-// the output start frame and then reads one entry per frame without looking at a flag, so the
-// occupancy at the start sets the latency, and the Gray write pointer is synchronized only to
-// report and watch it. The frame schedule (idle, ID, data, frame 1 or 2) is shared by all lanes.
-// The serializer stays out of the frame reset, so the pin carries idle while the domain is in reset.
+// The core writes this lane's six bits of frame 1 and of frame 2 of every output word, each
+// entry tagged with the lap of its write pointer. The frame side starts reading at the output
+// start frame and then reads one entry per frame without looking at a flag, so the start
+// setting alone fixes the latency. Each entry's tag is checked at the falling frame clock edge
+// before the serializer takes it, and an entry that was not written at least three bits
+// earlier in the current lap goes out as the idle frame, so a stale word is never sent.
 module tf_out_lane
   import tf_pkg::*;
 #(
@@ -29,8 +29,6 @@ module tf_out_lane
   input  logic        send_start,
   input  logic [5:0]  board,
   input  logic        prbs_mode,
-  input  logic [4:0]  occupancy_min,
-  input  logic [4:0]  occupancy_max,
   output logic        pad,
 
   // status
@@ -40,28 +38,31 @@ module tf_out_lane
   output logic [15:0] slips
 );
 
-  logic [5:0] memory [32];
+  logic [7:0] memory [32];   // {written, lap, bits}
 
-  // core side: frame 1 in the out_valid cycle, frame 2 in the next
+  // Core side: frame 1 in the out_valid cycle, frame 2 in the next. Until the first word of a
+  // run, entry 0 is rewritten as not written, so a start before that word reads a stale tag,
+  // and so does the previous run's read when it reaches entry 0 after the core resync.
   logic [5:0] write_pointer, write_gray, frame2_held;
-  logic       frame2_pending;
-  logic       write;
+  logic       frame2_pending, started;
   logic [5:0] write_bits, write_next;
 
-  assign write      = out_valid || frame2_pending;
   assign write_bits = out_valid ? frame1_bits : frame2_held;
   assign write_next = write_pointer + 6'd1;
 
   always_ff @(posedge clk) begin
-    if (write) memory[write_pointer[4:0]] <= write_bits;
+    if (out_valid || frame2_pending) memory[write_pointer[4:0]] <= {1'b1, write_pointer[5], write_bits};
+    else if (!started) memory[0] <= '0;
 
     if (rst || restart) begin
       write_pointer  <= '0;
       write_gray     <= '0;
       frame2_pending <= 1'b0;
+      started        <= 1'b0;
     end else begin
       frame2_pending <= out_valid;
-      if (write) begin
+      if (out_valid) started <= 1'b1;
+      if (out_valid || frame2_pending) begin
         write_pointer <= write_next;
         write_gray    <= write_next ^ (write_next >> 1);
       end
@@ -90,17 +91,20 @@ module tf_out_lane
 
   // frame side
   logic [5:0] read_pointer;
-  logic [4:0] level;
+  logic [7:0] entry;
   logic [6:0] prbs, prbs_next, id_frame, data_frame, frame;
-  logic       level_bad;
+  logic       early_stale;
 
   // slip count, kept through a frame reset
   /* verilator lint_off PROCASSINIT */
   logic [15:0] slip_count = '0;
   /* verilator lint_on PROCASSINIT */
 
-  assign level     = 5'(written - read_pointer);
-  assign level_bad = level < occupancy_min || level > occupancy_max;
+  assign entry = memory[read_pointer[4:0]];
+
+  // The tag is taken three bits before the serializer takes the entry, so an accepted entry
+  // was written at least that long before its read. The path to the serializer is half a frame.
+  always_ff @(negedge frame_clk) early_stale <= !entry[7] || entry[6] != read_pointer[5];
 
   // PRBS-7 in time order, prbs[6] first: each bit is the XOR of the bits six and seven before
   always_comb begin
@@ -115,12 +119,12 @@ module tf_out_lane
   endfunction
 
   assign id_frame   = send_first ? with_parity(board, 1'b1) : with_parity(6'(LANE), 1'b0);
-  assign data_frame = with_parity(memory[read_pointer[4:0]], send_first);
+  assign data_frame = with_parity(entry[5:0], send_first);
 
   always_comb begin
     if (frame_rst)      frame = send_first ? IDLE_FRAME1 : IDLE_FRAME2;
     else if (prbs_mode) frame = prbs;
-    else if (send_data) frame = data_frame;
+    else if (send_data && !early_stale) frame = data_frame;
     else if (send_id)   frame = id_frame;
     else                frame = send_first ? IDLE_FRAME1 : IDLE_FRAME2;
   end
@@ -133,8 +137,8 @@ module tf_out_lane
     end else if (send_data) begin
       read_pointer <= read_pointer + 6'd1;
       if (send_start) begin
-        start_occupancy <= level;
-        start_error     <= level_bad;
+        start_occupancy <= 5'(written - read_pointer);
+        start_error     <= early_stale;
       end
     end
 
@@ -142,7 +146,7 @@ module tf_out_lane
     else if (prbs_mode) prbs <= prbs_next;
 
     if (clear_slips) slip_count <= '0;
-    else if (!frame_rst && send_data && !send_start && send_first && level_bad && slip_count != '1)
+    else if (!frame_rst && send_data && !send_start && send_first && early_stale && slip_count != '1)
       slip_count <= slip_count + 16'd1;
   end
 

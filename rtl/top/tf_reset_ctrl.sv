@@ -154,7 +154,7 @@ module tf_reset_ctrl
 
   trigger_t   trigger = TRIGGER_DOWN;
   logic [6:0] trigger_wait = '0;
-  logic       core_request = 1'b1, bx_request = 1'b1;
+  logic       core_request = 1'b1, bx_request = 1'b1, bx_released = 1'b0;
   logic [1:0] left_state, right_state;
   logic       left_up, right_up;
 
@@ -165,6 +165,7 @@ module tf_reset_ctrl
       TRIGGER_DOWN: begin
         core_request <= 1'b1;
         bx_request   <= 1'b1;
+        bx_released  <= 1'b0;
         if (trigger_wait >= 7'(DOWN_CYCLES) && core_settled) trigger <= TRIGGER_WAIT_SIDES;
       end
 
@@ -181,10 +182,14 @@ module tf_reset_ctrl
         end
       end
 
+      // The path runs once the crossing domain has left its reset, which takes it two
+      // synchronizer flops and 16 crossings after the request falls.
       TRIGGER_CORE_UP: begin
         if (trigger_wait >= 7'(GAP_CYCLES)) begin
-          bx_request <= 1'b0;
-          trigger    <= TRIGGER_RUN;
+          trigger_wait <= '0;
+          bx_request   <= 1'b0;
+          bx_released  <= 1'b1;
+          if (bx_released) trigger <= TRIGGER_RUN;
         end
       end
 
@@ -199,6 +204,7 @@ module tf_reset_ctrl
       trigger_wait <= '0;
       core_request <= 1'b1;
       bx_request   <= 1'b1;
+      bx_released  <= 1'b0;
     end
   end
 
@@ -210,7 +216,7 @@ module tf_reset_ctrl
   logic [LANES-1:0][3:0] reference = '0;
   logic [LANES-1:0]      checking, differs;
   logic                  left_arm, right_arm;
-  logic                  left_differs, right_differs, left_agrees, right_agrees;
+  logic                  left_differs, right_differs;
 
   always_ff @(posedge clk) begin
     trained_meta <= lane_trained;
@@ -233,8 +239,6 @@ module tf_reset_ctrl
 
   assign left_differs  = |differs[CSC_LANES-1:0];
   assign right_differs = |differs[LANES-1:CSC_LANES];
-  assign left_agrees  = |(checking[CSC_LANES-1:0] & ~differs[CSC_LANES-1:0]);
-  assign right_agrees = |(checking[LANES-1:CSC_LANES] & ~differs[LANES-1:CSC_LANES]);
 
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < LANES; lane++) begin
@@ -274,7 +278,6 @@ module tf_reset_ctrl
     .frame_active(left_frame_active),
     .force_down(!core_ok || restart),
     .differs(left_differs),
-    .agrees(left_agrees),
     .rerun_limit,
     .done_toggle(left_done),
     .start_toggle(left_start),
@@ -299,7 +302,6 @@ module tf_reset_ctrl
     .frame_active(right_frame_active),
     .force_down(!core_ok || restart),
     .differs(right_differs),
-    .agrees(right_agrees),
     .rerun_limit,
     .done_toggle(right_done),
     .start_toggle(right_start),

@@ -14,7 +14,6 @@ module tf_side_control #(
   input  logic       frame_active,
   input  logic       force_down,
   input  logic       differs,        // a lane trained to another slip or order than at first lock
-  input  logic       agrees,        // a lane trained as at first lock
   input  logic [3:0] rerun_limit,
   input  logic       done_toggle,    // gearing clock domain
   output logic       start_toggle,
@@ -99,13 +98,12 @@ module tf_side_control #(
           end else begin
             stopped <= 1'b1;
           end
-        end else if (agrees && !differs) begin
-          rerun_count <= '0;
         end
       end
     endcase
 
-    // a new lock starts the rerun count again
+    // Only a new lock starts the rerun count again, so that the limit holds when the lanes
+    // of one side keep disagreeing with each other.
     if (force_down || !present) begin
       request     <= 1'b1;
       waited      <= '0;

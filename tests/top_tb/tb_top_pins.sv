@@ -204,14 +204,9 @@ module tb_top_pins;
     endtask
   end
 
-  // The DP16KD model holds its bits in one array, each x9 entry at nine times its address.
   for (genvar copy = 0; copy < 5; copy++) begin : rank_tables
     task automatic load(input string directory);
-      logic [8:0] entries [2048];
-      $readmemh({directory, "/rank.hex"}, entries);
-      for (int entry = 0; entry < 2048; entry++)
-        for (int position = 0; position < 9; position++)
-          dut.core.tracks.rank_table.g_copy[copy].memory.memory[9 * entry + position] = entries[entry][position];
+      $readmemh({directory, "/rank.hex"}, dut.core.tracks.rank_table.g_copy[copy].memory.contents);
     endtask
   end
 
@@ -483,6 +478,19 @@ module tb_top_pins;
         trained_as[lane] = {dut.lanes.rx_order[lane], dut.lanes.rx_slip[lane], dut.lanes.rx_tap[lane]};
         if (!trained_once[lane]) trained_first_ever[lane] = trained_as[lane];
         trained_once[lane] = 1'b1;
+      end
+    end
+  end
+
+  // The receiver's tap register must follow the delay line's own count.
+  int tap_disagreements = 0;
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : tap_watch
+    always @(dut.lanes.rx_state[lane]) begin
+      if (dut.lanes.rx_state[lane] == 4'd7 && dut.lanes.lane_io[lane].receiver.delay.tap != int'(dut.lanes.rx_tap[lane])) begin
+        tap_disagreements++;
+        $display("lane %0d trained with tap %0d while its delay line is at %0d", lane, dut.lanes.rx_tap[lane],
+                 dut.lanes.lane_io[lane].receiver.delay.tap);
       end
     end
   end
@@ -840,66 +848,63 @@ module tb_top_pins;
     if (!ready) occupancy = -1;
   endtask
 
-  // Commissioning (doc/lanes.rst, Release and output start settings): RELEASE is lowered
-  // until the latest lane's check occupancy reaches 0 and then raised by one frame (two core
-  // cycles), and OUTPUT_START is stepped until the output start occupancy is two.
+  // Commissioning (doc/lanes.rst, Release and output start settings): RELEASE is the earliest
+  // setting whose check passes plus one core cycle, and OUTPUT_START the earliest frame whose
+  // first word passes the output lanes' start check.
   int commission_resyncs = 0;
 
   task automatic commission(input string label, output bit ok);
-    int     low_zero, high_positive, occupancy, lane, setting;
+    int     failing, passing, occupancy, lane, setting;
     longint k;
     logic [31:0] value;
-    bit     found;
 
     score_next = 1'b0;
-    low_zero = -1;
-    high_positive = 4096;
+    failing = -1;
+    passing = 4096;
     setting = release_setting;
-    found = 1'b0;
     ok = 1'b0;
-    for (int attempt = 0; attempt < 14 && !found; attempt++) begin
+    for (int attempt = 0; attempt < 14 && passing != failing + 1; attempt++) begin
       release_setting = setting;
       write_register(lane_address(2, 255, 0), 32'(setting));
       resync_and_release(k);
       commission_resyncs++;
       latest_occupancy(occupancy, lane);
-      if (occupancy < 0) begin
-        setting = setting + 3;
-        continue;
-      end
-      if (occupancy == 0 && setting > low_zero) low_zero = setting;
-      if (occupancy > 0 && setting < high_positive) high_positive = setting;
-      if (low_zero >= 0 && high_positive == low_zero + 1) found = 1'b1;
-      else if (low_zero < 0) setting = setting - ((occupancy * 3 - 3) / 2 > 1 ? (occupancy * 3 - 3) / 2 : 1);
-      else if (high_positive == 4096) setting = low_zero + 1;
-      else setting = (low_zero + high_positive) / 2;
+      if (occupancy < 0) failing = setting > failing ? setting : failing;
+      else if (setting < passing) passing = setting;
+      if (passing == 4096) setting = setting + 3;
+      else if (failing < 0) setting = setting - ((occupancy * 3 + 1) / 2 > 1 ? (occupancy * 3 + 1) / 2 : 1);
+      else setting = (failing + passing) / 2;
     end
-    if (!found) begin
-      $display("%s: no release found, latest occupancy 0 up to %0d, above 0 from %0d", label, low_zero, high_positive);
+    if (passing != failing + 1) begin
+      $display("%s: no release found, fails up to %0d, passes from %0d", label, failing, passing);
       return;
     end
-    release_setting = low_zero + 2;
+    release_setting = passing + 1;
     write_register(lane_address(2, 255, 0), 32'(release_setting));
 
-    // Output start: from a few frames after the release, where the output FIFO cannot have
-    // wrapped yet, stepped until the start occupancy is two
+    // Output start from a few frames after the release, where the output FIFO cannot have
+    // wrapped yet, upwards until the start check passes, then down to its earliest frame
+    failing = -1;
+    passing = 4096;
     setting = release_setting * 2 / 3 + 8;
-    found = 1'b0;
-    for (int attempt = 0; attempt < 8 && !found; attempt++) begin
+    for (int attempt = 0; attempt < 12 && passing != failing + 1; attempt++) begin
       output_start_setting = setting < 258 ? 258 : setting;
       write_register(lane_address(1, 255, 2), 32'(output_start_setting));
       resync(k);
       commission_resyncs++;
       wait_until(crossing_time(k + 2 + output_start_setting / 2 + 4));
       read_register(lane_address(1, 32, 1), value);
-      occupancy = int'(value[4:0]);
-      if (occupancy == 2) found = 1'b1;
-      else if (occupancy == 0) setting = output_start_setting + 4;
-      else setting = output_start_setting - (occupancy - 2);
+      if (value[8]) failing = output_start_setting > failing ? output_start_setting : failing;
+      else if (output_start_setting < passing) passing = output_start_setting;
+      if (passing == 4096) setting = output_start_setting + 4;
+      else if (failing < 0) setting = output_start_setting - 1;
+      else setting = (failing + passing) / 2;
     end
-    $display("%s: release %0d (latest lane %0d at 0 frames with %0d), output start %0d", label, release_setting,
-             lane, low_zero, output_start_setting);
-    ok = found;
+    output_start_setting = passing;
+    write_register(lane_address(1, 255, 2), 32'(output_start_setting));
+    $display("%s: release %0d (output start %0d, latest lane %0d, check passing from release %0d)", label,
+             release_setting, output_start_setting, lane, release_setting - 1);
+    ok = passing == failing + 1;
   endtask
 
   // a scored run with traffic
@@ -1313,6 +1318,8 @@ module tb_top_pins;
 
     // every run
     check(host_failures == 0, "host accesses", $sformatf("%0d answered with an error status", host_failures));
+    check(tap_disagreements == 0, "receiver taps", $sformatf("%0d trainings ended with the tap register off the delay line",
+                                                             tap_disagreements));
     begin
       int unexpected, off_grid;
       unexpected = 0;

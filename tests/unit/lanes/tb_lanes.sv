@@ -214,7 +214,10 @@ module tb_lanes;
   // resync in every domain at a fixed time after the crossing edge
   longint core_zero;
 
+  int resync_count = 0;
+
   task automatic send_resync(output int k);
+    resync_count++;
     k = crossing_now + 1;
     resync_crossings.push_back(k);
     begin
@@ -252,10 +255,10 @@ module tb_lanes;
   for (genvar lane = 0; lane < LANES; lane++) begin : frame_trace
     always @(negedge dut.rx_clk[lane])
       if (lane == trace_lane && $test$plusargs("trace_frames"))
-        $display("%0t F state %0d tap %0d q %b hit %b index %0d consistent %b step_error %b", $time,
+        $display("%0t F state %0d tap %0d q %b hit %b consistent %b step_error %b", $time,
                  dut.rx_state[lane], dut.rx_tap[lane], dut.lane_io[lane].receiver.q,
-                 dut.lane_io[lane].receiver.hit, dut.lane_io[lane].receiver.index,
-                 dut.lane_io[lane].receiver.consistent, dut.lane_io[lane].receiver.step_error);
+                 dut.lane_io[lane].receiver.hit, dut.lane_io[lane].receiver.consistent,
+                 dut.lane_io[lane].receiver.step_error);
   end
 
   task automatic clear_watch;
@@ -596,11 +599,12 @@ module tb_lanes;
       check(value[31:20] == expected_id(lane), $sformatf("lane %0d received ID %h", lane, value[31:20]));
     end
 
-    // release from the latest arrival: the ID crossing read must follow its last write
+    // Release from the latest arrival: the ID crossing read must follow its last write, which
+    // is at the falling frame clock edge three bits before the receiver enters DATA.
     begin
       longint latest = 0;
       foreach (data_time[lane]) if (data_time[lane] > latest) latest = data_time[lane];
-      release_cycle = int'((latest + 2000 - core_zero + CORE - 1) / CORE) + 2;
+      release_cycle = int'((latest - 3 * BIT + 2000 - core_zero + CORE - 1) / CORE) + 2;
       $display("release set to core cycle %0d", release_cycle);
       host(2, 1'b1, 255, 0, 32'(release_cycle), value, error);
     end
@@ -637,16 +641,37 @@ module tb_lanes;
       check(!out_latency_varies[lane], $sformatf("output lane %0d latency varies", lane));
     end
     host(1, 1'b0, 32, 1, 0, value, error);
+    check(!value[8], $sformatf("output start %0d flagged as too early", output_start));
     $display("output start %0d: occupancy %0d, latency %0.2f core cycles", output_start, value[4:0],
              real'(out_latency[0]) / CORE);
-    // Two synchronized entries, because the words are written in pairs of frames and the first
-    // pair may still be in the synchronizer one frame earlier.
+
+    // The earliest output start whose first entry passes the tag check, from a start with two
+    // synchronized entries downwards. The frame before it must be flagged.
     output_start = output_start - (int'(value[4:0]) - 2);
     if (output_start < 258) output_start += 32;
+    begin
+      bit flagged;
+      int tries;
+      flagged = 1'b0;
+      tries = 0;
+      while (!flagged && tries < 6) begin
+        host(1, 1'b1, 255, 2, 32'(output_start - 1), value, error);
+        send_resync(k);
+        wait_crossings(SENDER_LATENCY + (output_start + 1) / 2 + 4);
+        host(1, 1'b0, 32, 1, 0, value, error);
+        flagged = value[8];
+        if (!flagged) output_start--;
+        tries++;
+      end
+      check(flagged, $sformatf("output start %0d not flagged as too early", output_start - 1));
+      host(1, 1'b0, 32, 2, 0, value, error);
+      check(value[15:0] != 0, "words read before their write counted as slips");
+    end
     host(1, 1'b1, 255, 2, 32'(output_start), value, error);
 
-    // third resync: same data timing, smallest output occupancy
+    // third resync: same data timing, earliest output start
     send_resync(k);
+    host(1, 1'b1, 32, 2, 0, value, error);
     clear_watch();
     clear_outputs();
     data_errors = 0;
@@ -656,7 +681,9 @@ module tb_lanes;
     check(data_errors == 0 && data_crossings > 40, $sformatf("%0d data errors", data_errors));
     check(input_latency(k) == latency_first, "input latency the same after resync");
     host(1, 1'b0, 32, 1, 0, value, error);
-    check(value[4:0] >= 5'd1 && value[4:0] <= 5'd3 && !value[8], $sformatf("output start occupancy %0d", value[4:0]));
+    check(!value[8], $sformatf("output start %0d flagged, occupancy %0d", output_start, value[4:0]));
+    host(1, 1'b0, 32, 2, 0, value, error);
+    check(value[15:0] == 0, $sformatf("output slips %0d at the earliest start", value[15:0]));
     for (int lane = 0; lane < OUT_LANES; lane++) begin
       check(out_words[lane] > 40 && out_errors[lane] == 0 && !out_latency_varies[lane],
             $sformatf("output lane %0d words %0d errors %0d", lane, out_words[lane], out_errors[lane]));
@@ -696,7 +723,8 @@ module tb_lanes;
       read_counters(lane, counters);
       host(lane_domain(lane), 1'b0, lane, 7, 0, value, error);
       check(value == 1, $sformatf("lane %0d signal detect %0d", lane, value));
-      check(counters[3] == 16'd3, $sformatf("lane %0d trainings %0d after three resyncs", lane, counters[3]));
+      check(counters[3] == 16'(resync_count), $sformatf("lane %0d trainings %0d after %0d resyncs", lane, counters[3],
+                                                        resync_count));
       if (lane == 7 || lane == 20) begin
         check(counters[0] >= 16'd59 && counters[0] <= 16'd66 && counters[1] == 16'd1,
               $sformatf("stuck lane %0d: %0d error words, %0d losses", lane, counters[0], counters[1]));
@@ -841,8 +869,6 @@ module tb_lanes;
       check(value == 32'(output_start), $sformatf("OUTPUT_START after a right frame reset %0d", value));
       host(1, 1'b0, 255, 3, 0, value, error);
       check(value == 32'd9, $sformatf("BOARD after a right frame reset %0d", value));
-      host(1, 1'b0, 255, 4, 0, value, error);
-      check(value == 32'h1E01, $sformatf("OUTPUT_WINDOW after a right frame reset %h", value));
       begin
         int kept;
         kept = 0;
@@ -941,7 +967,7 @@ module tb_lanes;
   end
 
   initial begin
-    #(6000 * CROSSING);
+    #(8000 * CROSSING);
     $display("time-out");
     $display("%0d passed, %0d failed", passed, failed + 1);
     $finish;
