@@ -44,8 +44,8 @@ module tf_cell_group
   logic [1:0][13:0] phi_before;
   logic [1:0][9:0]  eta_before;
 
-  always_ff @(posedge clk) begin
-    for (int slot = 0; slot < 2; slot++) begin
+  for (genvar slot = 0; slot < 2; slot++) begin : g_history
+    always_ff @(posedge clk) begin
       if (record_seen) begin
         phi_before[slot][12:0] <= phi_now[slot][12:0];
         eta_before[slot][8:0]  <= eta_now[slot][8:0];
@@ -65,14 +65,23 @@ module tf_cell_group
   logic [3:0] phi_hit, eta_hit;
 
   for (genvar c = 0; c < 4; c++) begin : g_cell
+    logic [13:0] phi_value;
+    logic [9:0]  eta_value;
+
+    if (c < 2) begin : g_now
+      assign phi_value = phi_now[c];
+      assign eta_value = eta_now[c];
+    end else begin : g_previous
+      assign phi_value = phi_before[c - 2];
+      assign eta_value = eta_before[c - 2];
+    end
+
     tf_cell #(.WIDTH(14)) phi_cell (
-      .lower(phi_lower), .upper(phi_upper),
-      .value(c < 2 ? phi_now[c % 2] : phi_before[c % 2]), .hit(phi_hit[c])
+      .lower(phi_lower), .upper(phi_upper), .value(phi_value), .hit(phi_hit[c])
     );
 
     tf_cell #(.WIDTH(10)) eta_cell (
-      .lower(eta_lower), .upper(eta_upper),
-      .value(c < 2 ? eta_now[c % 2] : eta_before[c % 2]), .hit(eta_hit[c])
+      .lower(eta_lower), .upper(eta_upper), .value(eta_value), .hit(eta_hit[c])
     );
   end
 

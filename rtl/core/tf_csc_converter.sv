@@ -1,10 +1,10 @@
 // CSC stub converter
 //
-// The station's local table gives the first stub's entry during frame 2 and
-// the second stub's a cycle later. Local phi goes from the table straight to
-// the SRAM port, to which the converter adds the wire group and CSC ID. Local
-// bend goes into the early record, and global phi and eta join the record
-// when the SRAM data returns.
+// The station's local table gives the first stub's local phi during frame 2,
+// and both local bends and the second stub's local phi a cycle later. Local
+// phi goes from the table straight to the SRAM port, to which the converter
+// adds the wire group and CSC ID. Local bend goes into the early record, and
+// global phi and eta join the record when the SRAM data returns.
 module tf_csc_converter
   import tf_pkg::*;
 #(
@@ -25,7 +25,7 @@ module tf_csc_converter
   input  logic        run,
   input  logic        lane_error,
 
-  // local bend, during frame 2 or, for the second stub, after it
+  // local bend, the cycle after frame 2
   input  logic [5:0]  table_bend,
 
   // SRAM lookup, {wire group[6:2], CSC ID} with local phi from the table
@@ -39,7 +39,6 @@ module tf_csc_converter
   logic [2:0] quality;
   logic [1:0] coarse_eta;
   logic       valid;
-  logic [5:0] local_bend;
   record_t    mid;
 
   // stub fields
@@ -51,6 +50,7 @@ module tf_csc_converter
     end
   end
 
+  // the second stub's SRAM address goes out a cycle after the first one's
   if (SECOND) begin : held
     logic [8:0] group_and_id_held;
 
@@ -59,16 +59,8 @@ module tf_csc_converter
     end
 
     assign group_and_id = group_and_id_held;
-    assign local_bend   = table_bend;
   end else begin : direct
-    logic [5:0] local_bend_held;
-
-    always_ff @(posedge clk) begin
-      if (frame2) local_bend_held <= table_bend;
-    end
-
     assign group_and_id = {frame_data[17:13], frame_data[9:6]};
-    assign local_bend   = local_bend_held;
   end
 
   // records
@@ -82,7 +74,7 @@ module tf_csc_converter
         early <= '0;
         if (run && valid && !lane_error) begin
           early.present    <= 1'b1;
-          early.bend       <= local_bend;
+          early.bend       <= table_bend;
           early.quality    <= quality;
           early.coarse_eta <= coarse_eta;
         end

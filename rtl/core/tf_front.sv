@@ -83,10 +83,11 @@ module tf_front
   // raw stubs for the readout, after lane-error clearing
   logic [LANES-1:0][5:0] frame1_data, frame2_data;
 
+  // The shift drops the parity bit, because Icarus rejects a part-select after a variable index.
   always_ff @(posedge clk) begin
     for (int l = 0; l < LANES; l++) begin
-      if (frame1)   frame1_data[l] <= in_frame[l][6:1];
-      if (stage[1]) frame2_data[l] <= in_frame[l][6:1];
+      if (frame1)   frame1_data[l] <= 6'(in_frame[l] >> 1);
+      if (stage[1]) frame2_data[l] <= 6'(in_frame[l] >> 1);
     end
   end
 
@@ -96,10 +97,14 @@ module tf_front
 
     for (int s = 0; s < CSC_STUBS; s++) begin
       // {half-strip .. quality} from frame 1, {wire group .. spare} from frame 2
+      /* verilator lint_off UNUSEDSIGNAL */  // the third lane's two spare bits
+      logic [17:0] first_half, second_half;
+      /* verilator lint_on UNUSEDSIGNAL */
       logic [31:0] stub;
       logic        error;
-      stub  = {frame1_data[3*s], frame1_data[3*s+1], frame1_data[3*s+2][5:2],
-               frame2_data[3*s], frame2_data[3*s+1], frame2_data[3*s+2][5:2]};
+      first_half  = {frame1_data[3*s], frame1_data[3*s+1], frame1_data[3*s+2]};
+      second_half = {frame2_data[3*s], frame2_data[3*s+1], frame2_data[3*s+2]};
+      stub  = {first_half[17:2], second_half[17:2]};
       error = |lane_error[3*s +: 3];
       if (error) stub[1] = 1'b0;
       raw_stub[s]    <= stub;
@@ -142,7 +147,7 @@ module tf_front
   logic        request_write;
   logic [2:0]  request_table;
   logic [1:0]  request_station;
-  logic [18:0] request_entry;
+  logic [12:0] request_entry;
   logic [17:0] request_wdata;
   logic        local_slot, sram_slot;
   logic [2:0]  sram_read_ready;
@@ -181,7 +186,7 @@ module tf_front
         request_write   <= host_write;
         request_table   <= host_addr[15:13];
         request_station <= host_addr[20:19];
-        request_entry   <= host_addr[18:0];
+        request_entry   <= host_addr[12:0];
         request_wdata   <= host_wdata[17:0];
       end
 
@@ -240,7 +245,9 @@ module tf_front
   // CSC stations: local tables, converters and SRAM ports
   for (genvar p = 0; p < 3; p++) begin : station
     logic [1:0][17:0] frame_data;
-    logic [15:0]      first_data, second_data;
+    logic [9:0]       first_phi;
+    logic [5:0]       first_bend;
+    logic [15:0]      second_data;
     logic [1:0][8:0]  group_and_id;
     logic [1:0][17:0] lookup_data;
 
@@ -254,12 +261,13 @@ module tf_front
       .frame1,
       .first_entry    (frame_data[0][17:5]),
       .second_entry   (frame_data[1][17:5]),
-      .first_data,
+      .first_phi,
+      .first_bend,
       .second_data,
       .host_enable    (!rst && local_pending && local_slot && request_table[2:1] == 2'(p)),
       .host_write     (request_write),
       .host_table     (request_table[0]),
-      .host_entry     (request_entry[12:0]),
+      .host_entry     (request_entry),
       .host_wdata     (request_wdata[15:0]),
       .host_rdata     (table_rdata[p])
     );
@@ -267,6 +275,9 @@ module tf_front
     for (genvar k = 0; k < 2; k++) begin : csc
       localparam int STUB = 2 * p + k;
       localparam int LANE = 3 * STUB;
+      // A genvar compare in a port expression makes iverilog 13 wire this instance's other
+      // ports wrongly, so the choice is a localparam.
+      localparam bit FIRST = k == 0;
 
       logic [8:0] stub_group_and_id;
 
@@ -283,7 +294,7 @@ module tf_front
         .record_load (stage[8]),
         .run,
         .lane_error  (|lane_error[LANE +: 3]),
-        .table_bend  (k == 0 ? first_data[5:0] : second_data[5:0]),
+        .table_bend  (FIRST ? first_bend : second_data[5:0]),
         .group_and_id(stub_group_and_id),
         .lookup_data (lookup_data[k]),
         .early       (early[STUB]),
@@ -294,16 +305,16 @@ module tf_front
     tf_sram_port port (
       .clk,
       .rst,
-      .first_slot     (in_slot == 2'd1),
-      .second_slot    (in_slot == 2'd2),
+      .frame1,
       .group_and_id,
-      .first_phi      (first_data[15:6]),
+      .first_phi,
       .second_phi     (second_data[15:6]),
       .first_capture  (stage[7]),
       .lookup_data,
+      .host_request   (host_valid && sram_region),
       .host_start     (sram_pending && sram_slot && request_station == 2'(p)),
       .host_write     (request_write),
-      .host_entry     (request_entry),
+      .host_entry     (host_addr[18:0]),
       .host_wdata     (request_wdata),
       .host_read_ready(sram_read_ready[p]),
       .sram_addr      (sram_addr[p]),

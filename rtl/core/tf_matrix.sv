@@ -90,24 +90,24 @@ module tf_matrix
   end
 
   // window index of each source, and its bend magnitude a cycle later
-  logic [STUBS-1:0][8:0] window_index;
+  // The host's access cycle takes the read port of every table, so the four tables of a
+  // source share one address select.
+  logic                  host_access;
+  logic [9:0]            host_address;
+  logic [STUBS-1:0][8:0] window_index, read_address;
   logic [STUBS-1:0][5:0] bend_magnitude;
 
-  always_comb begin
-    for (int s = 0; s < STUBS; s++) begin
-      window_index[s] = {early_coarse_eta[s], early_bend[s][5:1], early_quality[s]};
-    end
-  end
+  for (genvar s = 0; s < STUBS; s++) begin : g_source
+    assign window_index[s] = {early_coarse_eta[s], early_bend[s][5:1], early_quality[s]};
+    assign read_address[s] = host_access ? host_address[8:0] : window_index[s];
 
-  always_ff @(posedge clk) begin
-    for (int s = 0; s < STUBS; s++) begin
+    always_ff @(posedge clk) begin
       bend_magnitude[s] <= early_bend[s][5] ? 6'(-early_bend[s]) : early_bend[s];
     end
   end
 
   // host access
   logic [PAIRS-1:0]       host_select;
-  logic [9:0]             host_address;
   logic                   host_table_write;
   logic [17:0]            host_table_data;
   logic [PAIRS-1:0][1:0][17:0] table_entry;
@@ -116,7 +116,7 @@ module tf_matrix
     .clk, .rst, .pipeline_next(capture),
     .host_valid, .host_write, .host_addr, .host_wdata,
     .host_done, .host_error, .host_rdata,
-    .table_select(host_select), .table_address(host_address),
+    .table_select(host_select), .table_access(host_access), .table_address(host_address),
     .table_write(host_table_write), .table_write_data(host_table_data),
     .table_read_data(table_entry)
   );
@@ -140,7 +140,7 @@ module tf_matrix
     logic [9:0]         eta_lower, eta_upper;
 
     tf_window_table window_table (
-      .clk, .window_index(window_index[SOURCE]),
+      .clk, .read_address(read_address[SOURCE]),
       .host_select(host_select[p]), .host_address, .host_write(host_table_write),
       .host_write_data(host_table_data),
       .phi_entry, .eta_entry

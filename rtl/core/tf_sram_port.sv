@@ -5,26 +5,28 @@
 // address by the pipelined part's write delay. Read data of the first stub is
 // held one cycle so that both stubs' data are present together.
 //
-// The first stub's local phi comes straight from a block RAM output, whose
-// delay is about half of the core cycle, so those address bits choose between
-// two sources only. The second stub's local phi and the host's entry are
-// chosen ahead in a LUT of their own.
+// The first stub's local phi comes straight from a block RAM without its
+// output register, whose delay is about half of the core cycle, so those
+// address bits choose between two sources only. The second stub's local phi
+// and the host's entry are chosen ahead in a LUT of their own. The slot phase
+// and the host entry have registers in the port, so the address registers
+// take no signal from the front's shared decode.
 module tf_sram_port
   import tf_pkg::*;
 (
   input  logic             clk,
   input  logic             rst,
 
-  // lookups, addresses loaded in slots 1 and 2
-  input  logic             first_slot,
-  input  logic             second_slot,
+  // lookups, addresses loaded in the two cycles after frame 1
+  input  logic             frame1,
   input  logic [1:0][8:0]  group_and_id,
   input  logic [9:0]       first_phi,
   input  logic [9:0]       second_phi,
   input  logic             first_capture,
   output logic [1:0][17:0] lookup_data,
 
-  // host, address loaded in slot 0
+  // host, entry taken with the request, address loaded in slot 0
+  input  logic             host_request,
   input  logic             host_start,
   input  logic             host_write,
   input  logic [18:0]      host_entry,
@@ -39,15 +41,27 @@ module tf_sram_port
   input  logic [17:0]      sram_rdata
 );
 
+  // slot phase and host entry
+  // These registers are equal in the three ports and would be merged back into one.
+  logic        first_slot, second_slot;
+  logic [18:0] entry;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    first_slot  <= frame1;
+    second_slot <= first_slot;
+    if (host_request) entry <= host_entry;
+  end
+
   // address slots
   (* keep *) logic [9:0] other_phi;
 
-  assign other_phi = second_slot ? second_phi : host_entry[9:0];
+  assign other_phi = second_slot ? second_phi : entry[9:0];
 
   always_ff @(posedge clk) begin
     if (first_slot) sram_addr[18:10] <= group_and_id[0];
     else if (second_slot) sram_addr[18:10] <= group_and_id[1];
-    else sram_addr[18:10] <= host_entry[18:10];
+    else sram_addr[18:10] <= entry[18:10];
 
     sram_addr[9:0] <= first_slot ? first_phi : other_phi;
   end

@@ -22,6 +22,7 @@ module tf_window_host
 
   // tables
   output logic [PAIRS-1:0]       table_select,     // both table ports belong to the host
+  output logic                   table_access,     // every table reads table_address
   output logic [9:0]             table_address,
   output logic                   table_write,
   output logic [17:0]            table_write_data,
@@ -66,7 +67,10 @@ module tf_window_host
 
   always_ff @(posedge clk) begin
     for (int p = 0; p < PAIRS; p++) begin
-      pair_data[p] <= target[p] ? table_read_data[p][table_address[9]] : '0;
+      // a copy first, because Icarus rejects a select after a variable index
+      logic [1:0][17:0] halves;
+      halves = table_read_data[p];
+      pair_data[p] <= target[p] ? halves[table_address[9]] : '0;
     end
     group_data <= group_value;
   end
@@ -83,6 +87,7 @@ module tf_window_host
     host_done    <= 1'b0;
     host_error   <= 1'b0;
     table_select <= '0;
+    table_access <= 1'b0;
     stage        <= {stage[3:0], 1'b0};
 
     if (rst) begin
@@ -107,6 +112,7 @@ module tf_window_host
       pending    <= 1'b0;
     end else if (pending && !issued && !pipeline_next) begin
       table_select <= target;
+      table_access <= 1'b1;
       stage[0]     <= 1'b1;
       issued       <= 1'b1;
     end else if (stage[4]) begin

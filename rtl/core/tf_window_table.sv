@@ -4,7 +4,7 @@
 // port with byte enables, and reads through the read port in a cycle the pipeline leaves free.
 module tf_window_table (
   input  logic        clk,
-  input  logic [8:0]  window_index,
+  input  logic [8:0]  read_address,  // window index, or the host's entry in its access cycle
 
   // host
   input  logic        host_select,
@@ -16,12 +16,10 @@ module tf_window_table (
   output logic [17:0] eta_entry
 );
 
-  logic [8:0]  read_address;
   logic        write;
   logic [35:0] read_word;
 
-  assign read_address = host_select ? host_address[8:0] : window_index;
-  assign write        = host_select & host_write;
+  assign write = host_select & host_write;
   assign {eta_entry, phi_entry} = read_word;
 
 `ifdef SYNTHESIS

@@ -12,6 +12,9 @@
 
 #include "Vtf_front.h"
 #include "verilated.h"
+#if VM_COVERAGE
+#include "verilated_cov.h"
+#endif
 
 namespace {
 
@@ -607,6 +610,16 @@ HostOp random_host_op(Bench &b) {
 
 }  // namespace
 
+// Line coverage goes only to a file named by +verilator+coverage+file+, so that a plain run
+// leaves no coverage.dat in the working folder.
+void write_coverage() {
+#if VM_COVERAGE
+  if (*Verilated::commandArgsPlusMatch("verilator+coverage+file+")) {
+    Verilated::threadContextp()->coveragep()->write();
+  }
+#endif
+}
+
 int main(int argc, char **argv) {
   Verilated::commandArgs(argc, argv);
   Verilated::randReset(2);
@@ -734,5 +747,6 @@ int main(int argc, char **argv) {
 
   std::printf("%llu passed, %llu failed\n", (unsigned long long)b.passed,
               (unsigned long long)b.failed);
+  write_coverage();
   return b.failed == 0 && b.passed > 0 ? 0 : 1;
 }

@@ -26,7 +26,7 @@ fi
 build() {
   verilator --cc --exe --build -j 4 -O2 --x-assign unique --x-initial unique $2 \
     --top-module tf_matrix_bench -Mdir "$1" -o tb_matrix \
-    $3 "$here/tf_matrix_bench.sv" "$here/tb_matrix.cpp" > "$1.log" 2>&1
+    "$here/lint.vlt" $3 "$here/tf_matrix_bench.sv" "$here/tb_matrix.cpp" > "$1.log" 2>&1
 }
 
 # expect_pass NAME BINARY ARGS
@@ -53,12 +53,15 @@ expect_fail() {
 }
 
 # behavioural branches, as simulated everywhere else
-if ! build "$work/obj" "" "$rtl"; then
-  echo "build failed, see $work/obj.log"
+# A coverage build has its own folder, because make would keep the bench's object.
+obj=$work/obj${COVERAGE_DIR:+_coverage}
+if ! build "$obj" "${COVERAGE_DIR:+--coverage-line}" "$rtl"; then
+  echo "build failed, see $obj.log"
   exit 1
 fi
 echo "behavioural branches:"
-expect_pass behavioural "$work/obj/tb_matrix" "--seed 1 --crossings $crossings"
+expect_pass behavioural "$obj/tb_matrix" \
+  "--seed 1 --crossings $crossings ${COVERAGE_DIR:++verilator+coverage+file+$COVERAGE_DIR/matrix.dat}"
 
 # primitive branches on the primitive models
 if ! build "$work/obj_primitive" "-DSYNTHESIS" "$rtl $models"; then
@@ -77,8 +80,8 @@ echo "early_valid nine cycles before record_valid:"
 expect_pass lead9 "$work/obj_lead9/tb_matrix" "--seed 5 --crossings 2000"
 
 # faults in the reference
-expect_fail shift "$work/obj/tb_matrix" "--seed 2 --crossings 2000 --plant shift"
-expect_fail history "$work/obj/tb_matrix" "--seed 2 --crossings 2000 --plant history"
+expect_fail shift "$obj/tb_matrix" "--seed 2 --crossings 2000 --plant shift"
+expect_fail history "$obj/tb_matrix" "--seed 2 --crossings 2000 --plant history"
 
 # fault in the design: the upper window edge made exclusive
 mutant="$work/mutant"

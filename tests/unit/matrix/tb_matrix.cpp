@@ -1,6 +1,9 @@
 // Unit testbench of tf_matrix against the specification's extrapolation formulas
 #include "Vtf_matrix_bench.h"
 #include "verilated.h"
+#if VM_COVERAGE
+#include "verilated_cov.h"
+#endif
 
 #include <algorithm>
 #include <array>
@@ -699,6 +702,16 @@ void drain(Bench &bench) {
 
 }  // namespace
 
+// Line coverage goes only to a file named by +verilator+coverage+file+, so that a plain run
+// leaves no coverage.dat in the working folder.
+void write_coverage() {
+#if VM_COVERAGE
+  if (*Verilated::commandArgsPlusMatch("verilator+coverage+file+")) {
+    Verilated::threadContextp()->coveragep()->write();
+  }
+#endif
+}
+
 int main(int argc, char **argv) {
   Verilated::commandArgs(argc, argv);
   uint64_t seed = 1;
@@ -825,5 +838,6 @@ int main(int argc, char **argv) {
 
   bench.report_coverage();
   std::printf("%d passed, %d failed\n", bench.passed, bench.failed);
+  write_coverage();
   return bench.failed == 0 ? 0 : 1;
 }
