@@ -21,6 +21,8 @@ package tf_pkg;
   localparam int SRAM_WRITE_DELAY = 2;   // write data follows its address, NoBL pipelined part
   localparam int FRONT_EARLY = 3;        // bend, quality, coarse eta of every stub valid
   localparam int FRONT_LATE = 9;         // complete records of every stub valid
+  localparam int MATCH_DELAY = 2;        // match_valid after record_valid
+  localparam int TRACKS_DEPTH = 8;       // out_valid after match_valid
 
   // converted stub record
   typedef struct packed {

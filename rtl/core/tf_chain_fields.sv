@@ -17,40 +17,27 @@ module tf_chain_fields
   output logic [9:0]               candidate         // {phi, eta}
 );
 
-  localparam int CSC_STATIONS = CSC_STUBS / 2;
-
-  // fields of the stub selected at each station
+  // fields of the stub selected at each station, the uses being one-hot per station
   logic [STATIONS-1:0][10:0] selected;
 
-  always_comb begin
-    for (int t = 0; t < STATIONS; t++) begin
-      selected[t] = '0;
-      for (int x = 0; x < 2; x++) begin
-        if (current_uses[2*t+x])  selected[t] |= current_fields[2*t+x];
-        if (previous_uses[2*t+x]) selected[t] |= previous_fields[2*t+x];
-      end
-    end
+  for (genvar t = 0; t < STATIONS; t++) begin : g_station
+    assign selected[t] = (current_fields[2*t] & {11{current_uses[2*t]}})
+                       | (current_fields[2*t+1] & {11{current_uses[2*t+1]}})
+                       | (previous_fields[2*t] & {11{previous_uses[2*t]}})
+                       | (previous_fields[2*t+1] & {11{previous_uses[2*t+1]}});
   end
 
-  always_comb begin
-    logic        found_csc;
-    logic [10:0] csc;
-    logic [10:1] dt;
-    found_csc = 1'b0;
-    csc = '0;
-    dt = '0;
-    for (int t = CSC_STATIONS - 1; t >= 0; t--) begin
-      if (pattern[t]) begin
-        found_csc = 1'b1;
-        csc = selected[t];
-      end
-    end
-    for (int t = STATIONS - 1; t >= CSC_STATIONS; t--) begin
-      if (pattern[t]) dt = selected[t][10:1];
-    end
-    eta_bit = found_csc & csc[0];
-    candidate = found_csc ? csc[10:1] : dt;
-    valid = anchor_present && |(pattern & ~(STATIONS'(1) << STATION));
-  end
+  // innermost CSC station (ME1 to ME3), else innermost DT station (MB1, MB2)
+  logic        found_csc;
+  logic [10:0] csc;
+  logic [10:1] dt;
+
+  assign found_csc = |pattern[2:0];
+  assign csc = pattern[0] ? selected[0] : pattern[1] ? selected[1] : selected[2];
+  assign dt  = pattern[3] ? selected[3][10:1] : pattern[4] ? selected[4][10:1] : '0;
+
+  assign eta_bit   = found_csc & csc[0];
+  assign candidate = found_csc ? csc[10:1] : dt;
+  assign valid     = anchor_present && |(pattern & ~(STATIONS'(1) << STATION));
 
 endmodule

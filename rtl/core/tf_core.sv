@@ -64,43 +64,44 @@ module tf_core
   assign reg_addr = host_addr[11:0];
   assign reg_hit  = region == HOST_REGION_CORE_REGS && host_addr[23:12] == '0;
 
+  // A write answers with no data.
   always_ff @(posedge clk) begin
     reg_done  <= 1'b0;
     reg_error <= 1'b0;
-    if (rst) begin
-      reg_rdata <= '0;
-    end else if (host_valid && reg_hit) begin
-      reg_done  <= 1'b1;
-      reg_rdata <= '0;
+    reg_rdata <= '0;
+    if (!rst && host_valid && reg_hit) begin
+      reg_done <= 1'b1;
       unique case (reg_addr)
-        REG_ID:          reg_rdata <= CORE_ID;
+        REG_ID: begin
+          if (!host_write) reg_rdata <= CORE_ID;
+        end
         REG_LANE_ENABLE: begin
           if (host_write) lane_enable <= host_wdata[LANES-1:0];
-          reg_rdata <= 32'(host_write ? host_wdata[LANES-1:0] : lane_enable);
+          else            reg_rdata <= 32'(lane_enable);
         end
         REG_BXN_OFFSET: begin
           if (host_write) bxn_offset <= host_wdata[1:0];
-          reg_rdata <= 32'(host_write ? host_wdata[1:0] : bxn_offset);
+          else            reg_rdata <= 32'(bxn_offset);
         end
         REG_DT_PHI_SCALE, REG_DT_PHI_SCALE + 12'd1: begin
           if (host_write) dt_phi_scale[reg_addr[0]] <= host_wdata[11:0];
-          reg_rdata <= 32'(host_write ? host_wdata[11:0] : dt_phi_scale[reg_addr[0]]);
+          else            reg_rdata <= 32'(dt_phi_scale[reg_addr[0]]);
         end
         REG_DT_PHI_OFFSET, REG_DT_PHI_OFFSET + 12'd1: begin
           if (host_write) dt_phi_offset[reg_addr[0]] <= host_wdata[11:0];
-          reg_rdata <= 32'(host_write ? host_wdata[11:0] : dt_phi_offset[reg_addr[0]]);
+          else            reg_rdata <= 32'(dt_phi_offset[reg_addr[0]]);
         end
         REG_DT_BEND_SCALE, REG_DT_BEND_SCALE + 12'd1: begin
           if (host_write) dt_bend_scale[reg_addr[0]] <= host_wdata[5:0];
-          reg_rdata <= 32'(host_write ? host_wdata[5:0] : dt_bend_scale[reg_addr[0]]);
+          else            reg_rdata <= 32'(dt_bend_scale[reg_addr[0]]);
         end
         REG_DT_ETA, REG_DT_ETA + 12'd1: begin
           if (host_write) begin
             dt_eta[reg_addr[0]]        <= host_wdata[5:0];
             dt_coarse_eta[reg_addr[0]] <= host_wdata[7:6];
+          end else begin
+            reg_rdata <= 32'({dt_coarse_eta[reg_addr[0]], dt_eta[reg_addr[0]]});
           end
-          reg_rdata <= 32'(host_write ? host_wdata[7:0]
-                                      : {dt_coarse_eta[reg_addr[0]], dt_eta[reg_addr[0]]});
         end
         default: reg_error <= 1'b1;
       endcase
@@ -166,12 +167,22 @@ module tf_core
     .host_done(matrix_done), .host_error(matrix_error), .host_rdata(matrix_rdata)
   );
 
+  // Crossings that entered with in_run low still run through the front and the matrix,
+  // so in_run follows each crossing to its match and the track stage drops the others.
+  localparam int RUN_DELAY = FRONT_LATE + MATCH_DELAY;
+  logic [RUN_DELAY-1:0] run_pipe;
+
+  always_ff @(posedge clk) begin
+    if (rst) run_pipe <= '0;
+    else     run_pipe <= {run_pipe[RUN_DELAY-2:0], in_run};
+  end
+
   // tracks
   logic        tracks_done, tracks_error;
   logic [31:0] tracks_rdata;
 
   tf_tracks tracks (
-    .clk, .rst, .run(in_run),
+    .clk, .rst, .run(run_pipe[RUN_DELAY-1]),
     .match_valid, .accept, .current, .previous, .match_error, .match_bxn,
     .out_valid, .out_word,
     .host_valid, .host_write, .host_addr, .host_wdata,

@@ -1,203 +1,174 @@
-// Veto and ghost cancellation of one crossing.
-// The chain data and the full-chain entries arrive a cycle ahead of the choice, which
-// comes from the owner logic. In the choice cycle each anchor's chosen entry is taken, the
-// chosen ranks are ordered pairwise, and a track is vetoed when its anchor accepts two or
-// more previous-crossing stubs of one candidate. The next cycle cancels, in one pass, every
-// track that shares a stub with a chosen, unvetoed track of nonzero rank ranked ahead of
-// it, and counts for the sort how many surviving tracks rank ahead of each, in two halves.
+// Chain choice and ghost cancellation of one crossing.
+// The full-chain entries come out of the rank table a cycle ahead of the current-chain
+// entries and are held here. When the current-chain entries come out, each anchor's chosen
+// entry and candidate are registered, with the pairwise order of the chosen ranks and,
+// for each pair, whether one track cancels the other because it is valid, unvetoed, ranked
+// ahead and shares a stub. The next cycle cancels in one pass and counts for the sort how
+// many surviving tracks rank ahead of each. Those results are held until the next crossing,
+// whose choice reads which tracks went out.
 module tf_ghost
   import tf_pkg::*;
 (
   input  logic                        clk,
+  input  logic                        load_tracks,      // choice cycle
+  input  logic                        load_sort,        // cycle after the choice
 
-  // chains, one cycle before the choice
+  // a cycle before the choice
+  input  logic [STUBS-1:0][7:0]       full_entry,       // {sign, rank}
   input  logic [STUBS-1:0][STUBS-1:0] current_uses,     // this-crossing stubs of both chains
   input  logic [STUBS-1:0][STUBS-1:0] previous_uses,    // previous-crossing stubs of the full chain
-  input  logic [STUBS-1:0][STUBS-1:0] previous_accept,  // anchor against each previous stub
+
+  // choice cycle
   input  logic [STUBS-1:0]            full_valid,
   input  logic [STUBS-1:0]            current_valid,
   input  logic [STUBS-1:0][9:0]       full_candidate,   // {phi, eta}
   input  logic [STUBS-1:0][9:0]       current_candidate,
-  input  logic [STUBS-1:0][7:0]       full_entry,       // {sign, rank}
-
-  // choice cycle
-  input  logic [STUBS-1:0][1:0]       choice,           // current chain, in two halves
-  input  logic [3:1][STUBS-1:0]       owned,            // previous stub went out in candidate c
   input  logic [STUBS-1:0][7:0]       current_entry,
+  input  logic [STUBS-1:0]            choose_current,
+  input  logic [STUBS-1:0]            unvetoed,
 
-  // after cancellation, loaded with hold
-  input  logic                        hold,
-  output logic [STUBS-1:0]            surviving,
-  output logic [STUBS-1:0][1:0][1:0]  leading,          // surviving tracks ahead of i, in two halves
+  // chosen tracks, from the cycle after the choice
   output logic [STUBS-1:0][6:0]       rank,
   output logic [STUBS-1:0]            sign,
   output logic [STUBS-1:0][9:0]       candidate,
-  output logic [STUBS-1:0][STUBS-1:0] sent_uses
+
+  // cancellation, from two cycles after the choice
+  output logic [STUBS-1:0]            surviving,
+  output logic [STUBS-1:0][1:0][1:0]  leading,          // surviving tracks ahead of i, in two halves
+  output logic [STUBS-1:0]            placed            // surviving with fewer than three ahead
 );
 
-  // stubs shared between two tracks, this crossing and previous
+  // full-chain entries and shared stubs
   logic [STUBS-1:0][STUBS-1:0] share_current_next, share_previous_next;
 
-  always_comb begin
-    for (int i = 0; i < STUBS; i++) begin
-      for (int j = 0; j < STUBS; j++) begin
-        share_current_next[i][j]  = |(current_uses[i] & current_uses[j]);
-        share_previous_next[i][j] = |(previous_uses[i] & previous_uses[j]);
-      end
+  for (genvar i = 0; i < STUBS; i++) begin : g_share
+    for (genvar j = 0; j < STUBS; j++) begin : g_other
+      assign share_current_next[i][j]  = |(current_uses[i] & current_uses[j]);
+      assign share_previous_next[i][j] = |(previous_uses[i] & previous_uses[j]);
     end
   end
 
-  logic [STUBS-1:0][STUBS-1:0] share_current, share_previous, uses, accepted;
-  logic [STUBS-1:0]            current_ok, full_ranked;
-  logic [STUBS-1:0][9:0]       full_fields, current_fields;
+  logic [STUBS-1:0][STUBS-1:0] share_current, share_previous;
   logic [STUBS-1:0][7:0]       full_held;
 
   always_ff @(posedge clk) begin
+    full_held      <= full_entry;
     share_current  <= share_current_next;
     share_previous <= share_previous_next;
-    uses           <= current_uses;
-    accepted       <= previous_accept;
-    current_ok     <= current_valid;
-    full_fields    <= full_candidate;
-    current_fields <= current_candidate;
-    full_held      <= full_entry;
-    for (int a = 0; a < STUBS; a++) full_ranked[a] <= full_valid[a] && full_entry[a][6:0] != 7'd0;
   end
 
-  logic [STUBS-1:0] choose_current;
+  // chosen tracks
+  // A valid track of rank 0 ranks ahead only of tracks of rank 0, which do not survive
+  // anyway, so whether j may cancel i needs j's validity and not its rank.
+  logic [STUBS-1:0][7:0]       entry_next;
+  logic [STUBS-1:0][9:0]       candidate_next;
+  logic [STUBS-1:0]            valid_next;
+  logic [STUBS-1:0][STUBS-1:0] threat_next;    // threat_next[i][j]: j cancels i if ahead
 
-  always_comb begin
-    for (int a = 0; a < STUBS; a++) choose_current[a] = |choice[a];
-  end
+  for (genvar i = 0; i < STUBS; i++) begin : g_chosen
+    assign entry_next[i]     = choose_current[i] ? current_entry[i] : full_held[i];
+    assign candidate_next[i] = choose_current[i] ? current_candidate[i] : full_candidate[i];
+    assign valid_next[i]     = choose_current[i] ? current_valid[i] : full_valid[i];
 
-  // veto
-  logic [STUBS-1:0] vetoed;
-
-  always_comb begin
-    for (int a = 0; a < STUBS; a++) begin
-      vetoed[a] = 1'b0;
-      for (int c = 1; c <= 3; c++) begin
-        if (at_least_two(accepted[a] & owned[c])) vetoed[a] = 1'b1;
+    for (genvar j = 0; j < STUBS; j++) begin : g_by
+      // a previous-crossing stub is shared only while both keep their full chain
+      if (j == i) begin : g_same
+        assign threat_next[i][j] = 1'b0;
+      end else begin : g_other
+        assign threat_next[i][j] = valid_next[j] && unvetoed[j]
+                                && (share_current[i][j]
+                                    || (share_previous[i][j] && !choose_current[i]
+                                        && !choose_current[j]));
       end
     end
   end
 
-  // chosen tracks, ordered pairwise
-  // Only j < i is compared, as the borrow of entry j minus entry i, which goes to its
-  // register without a gate. Whether a ranked track ahead shares a stub is formed beside
-  // it, so cancellation only adds the veto.
-  logic [STUBS-1:0][7:0]       entry;
+  // pairwise order, equal ranks by the lower anchor
+  // Only j < i is compared, as the borrow of rank j minus rank i.
+  logic [STUBS-1:0][STUBS-1:0] order_next;
+
+  for (genvar j = 0; j < STUBS; j++) begin : g_order
+    for (genvar i = 0; i < STUBS; i++) begin : g_against
+      if (j < i) begin : g_lower
+        assign order_next[j][i] = !1'(({1'b0, entry_next[j][6:0]} - {1'b0, entry_next[i][6:0]}) >> 7);
+      end else if (j > i) begin : g_higher
+        assign order_next[j][i] = !order_next[i][j];
+      end else begin : g_same
+        assign order_next[j][i] = 1'b0;
+      end
+    end
+  end
+
+  // cancelling pairs, cancels[i][j]: j cancels i
+  logic [STUBS-1:0][STUBS-1:0] cancels_next;
   logic [STUBS-1:0]            ranked_next;
-  logic [STUBS-1:0][STUBS-1:0] below, shared, threat_next;
-  logic [STUBS-1:0][9:0]       fields;
 
-  always_comb begin
-    for (int i = 0; i < STUBS; i++) begin
-      entry[i]  = choose_current[i] ? current_entry[i] : full_held[i];
-      fields[i] = choose_current[i] ? current_fields[i] : full_fields[i];
-      ranked_next[i] = choose_current[i] ? current_ok[i] && current_entry[i][6:0] != 7'd0
-                                         : full_ranked[i];
+  for (genvar i = 0; i < STUBS; i++) begin : g_pair
+    for (genvar j = 0; j < STUBS; j++) begin : g_by
+      assign cancels_next[i][j] = threat_next[i][j] & order_next[j][i];
     end
-    for (int j = 0; j < STUBS; j++) begin
-      for (int i = 0; i < STUBS; i++) begin
-        below[j][i] = j < i && 1'(({1'b0, entry[j][6:0]} - {1'b0, entry[i][6:0]}) >> 7);
 
-        // a previous-crossing stub is shared only while both keep their full chain
-        shared[j][i] = share_current[i][j]
-                     | (share_previous[i][j] & !choose_current[i] & !choose_current[j]);
-      end
-    end
-    for (int j = 0; j < STUBS; j++) begin
-      for (int i = 0; i < STUBS; i++) begin
-        if (j < i)      threat_next[j][i] = ranked_next[j] && shared[j][i] && !below[j][i];
-        else if (j > i) threat_next[j][i] = ranked_next[j] && shared[j][i] && below[i][j];
-        else            threat_next[j][i] = 1'b0;
-      end
-    end
+    assign ranked_next[i] = valid_next[i] && unvetoed[i] && entry_next[i][6:0] != 7'd0;
   end
 
-  logic [STUBS-1:0]            ranked, unvetoed;
-  logic [STUBS-1:0][STUBS-1:0] order, threat, uses_held;
-  logic [STUBS-1:0][7:0]       entry_held;
-  logic [STUBS-1:0][9:0]       fields_held;
+  logic [STUBS-1:0][7:0]       entry;
+  logic [STUBS-1:0]            ranked;
+  logic [STUBS-1:0][STUBS-1:0] cancels, order;
 
   always_ff @(posedge clk) begin
-    ranked      <= ranked_next;
-    unvetoed    <= ~vetoed;
-    order       <= below;
-    threat      <= threat_next;
-    entry_held  <= entry;
-    fields_held <= fields;
-    uses_held   <= uses;
+    if (load_tracks) begin
+      entry     <= entry_next;
+      candidate <= candidate_next;
+    end
+    ranked  <= ranked_next;
+    cancels <= cancels_next;
+    order   <= order_next;
   end
 
-  // ahead[j][i]: j ranks before i, equal ranks by the lower anchor
-  logic [STUBS-1:0][STUBS-1:0] ahead;
-
-  always_comb begin
-    for (int j = 0; j < STUBS; j++) begin
-      for (int i = 0; i < STUBS; i++) begin
-        if (j < i)      ahead[j][i] = !order[j][i];
-        else if (j > i) ahead[j][i] = order[i][j];
-        else            ahead[j][i] = 1'b0;
-      end
-    end
+  for (genvar i = 0; i < STUBS; i++) begin : g_entry
+    assign rank[i] = entry[i][6:0];
+    assign sign[i] = entry[i][7];
   end
 
-  // one-pass cancellation
-  logic [STUBS-1:0]       survives;
-  logic [STUBS-1:0][STUBS-1:0] in_front;  // surviving tracks ahead of i
+  // one-pass cancellation, and the surviving tracks ahead of each in two halves
+  logic [STUBS-1:0]           survives, placed_next;
+  logic [STUBS-1:0][1:0][1:0] leading_next;
 
-  always_comb begin
-    for (int i = 0; i < STUBS; i++) begin
-      logic cancelled;
-      cancelled = 1'b0;
-      for (int j = 0; j < STUBS; j++) cancelled |= threat[j][i] & unvetoed[j];
-      survives[i] = ranked[i] && unvetoed[i] && !cancelled;
-    end
-    for (int i = 0; i < STUBS; i++) begin
-      for (int j = 0; j < STUBS; j++) in_front[i][j] = survives[j] && ahead[j][i];
-    end
+  for (genvar i = 0; i < STUBS; i++) begin : g_cancel
+    assign survives[i] = ranked[i] && cancels[i] == '0;
   end
 
-  // The outputs keep this crossing until the next one, for the next crossing's choice.
+  for (genvar i = 0; i < STUBS; i++) begin : g_count
+    logic [STUBS-1:0] in_front;
+
+    for (genvar j = 0; j < STUBS; j++) begin : g_front
+      assign in_front[j] = survives[j] & order[j][i];
+    end
+
+    assign leading_next[i][0] = count5(in_front[4:0]);
+    assign leading_next[i][1] = count5(in_front[9:5]);
+    assign placed_next[i]     = survives[i] && add(leading_next[i][0], leading_next[i][1]) != 2'd3;
+  end
+
   always_ff @(posedge clk) begin
-    if (hold) begin
+    if (load_sort) begin
       surviving <= survives;
-      candidate <= fields_held;
-      sent_uses <= uses_held;
-      for (int i = 0; i < STUBS; i++) begin
-        rank[i] <= entry_held[i][6:0];
-        sign[i] <= entry_held[i][7];
-        leading[i][0] <= count5(in_front[i][4:0]);
-        leading[i][1] <= count5(in_front[i][9:5]);
-      end
+      leading   <= leading_next;
+      placed    <= placed_next;
     end
   end
 
   // bits set among five, saturating at three
   function automatic logic [1:0] count5(logic [4:0] bits);
-    return saturate3(saturate3({bits[0] & bits[1], bits[0] ^ bits[1]},
-                               {bits[2] & bits[3], bits[2] ^ bits[3]}), {1'b0, bits[4]});
+    return add(add({bits[0] & bits[1], bits[0] ^ bits[1]},
+                   {bits[2] & bits[3], bits[2] ^ bits[3]}), {1'b0, bits[4]});
   endfunction
 
-  function automatic logic [1:0] saturate3(logic [1:0] left, logic [1:0] right);
+  // sum saturating at three
+  function automatic logic [1:0] add(logic [1:0] left, logic [1:0] right);
     return {left[1] | right[1] | (left[0] & right[0]),
-            (left[0] ^ right[0]) | (left[1] & right[1]) | (left[1] & right[0]) | (left[0] & right[1])};
-  endfunction
-
-  // two or more bits set, as a tree of saturating pair counts
-  function automatic logic at_least_two(logic [STUBS-1:0] bits);
-    logic [1:0] count;
-    count = 2'd0;
-    for (int b = 0; b < STUBS; b += 2) begin
-      count = saturate(count, {bits[b] & bits[b+1], bits[b] ^ bits[b+1]});
-    end
-    return count[1];
-  endfunction
-
-  function automatic logic [1:0] saturate(logic [1:0] left, logic [1:0] right);
-    return {left[1] | right[1] | (left[0] & right[0]), (left[0] ^ right[0]) & !(left[1] | right[1])};
+            (left[0] ^ right[0]) | (left[1] & right[1]) | (left[1] & right[0])
+            | (left[0] & right[1])};
   endfunction
 
 endmodule

@@ -1,11 +1,10 @@
-// Sent-stub owners and the chain choice that reads them.
+// Sent-stub choice and veto of the next crossing.
 // The next crossing keeps its full chain unless that chain holds a previous-crossing stub
-// of a track that went out. The overlap between each full chain and each track of the last
-// crossing is formed a cycle early, so the choice needs only which tracks went out. Those
-// come straight from the sort, whose inputs hold the last crossing until the next one
-// replaces them, and the choice is made while the last crossing is still in its sort cycle
-// when the two follow back to back. The stubs that went out, one-hot by candidate, are
-// registered after the sort for the veto.
+// of a track that went out, and an anchor is vetoed when it accepts two or more stubs of
+// one track that went out. Both depend on the last crossing's tracks only through which of
+// them went out, so each anchor's overlap with each of those tracks is formed a cycle
+// early, and the placements finish the choice and the veto in the sort cycle. The
+// placements hold the last crossing until the next one replaces them.
 module tf_ghost_owners
   import tf_pkg::*;
 (
@@ -13,23 +12,19 @@ module tf_ghost_owners
   input  logic                        rst,
   input  logic                        run,
 
-  // crossing two cycles after its match
-  input  logic [STUBS-1:0][STUBS-1:0] previous_uses,   // previous-crossing stubs of each full chain
-
-  // crossing three cycles after its match
+  // crossing two cycles before its choice
   input  logic                        uses_valid,
-  input  logic [STUBS-1:0][STUBS-1:0] uses,            // this-crossing stubs of each track
+  input  logic [STUBS-1:0][STUBS-1:0] uses,             // this-crossing stubs of each track
+  input  logic [STUBS-1:0][STUBS-1:0] previous_uses,    // previous-crossing stubs of each full chain
+  input  logic [STUBS-1:0][STUBS-1:0] previous_accept,  // anchor against each previous stub
 
-  // sort of the last crossing, whose inputs are loaded with sort_loaded and hold
+  // sort of the last crossing
   input  logic                        sort_loaded,
-  input  logic                        sort_valid,
-  input  logic [STUBS-1:0]            placed_next,     // track went out
-  input  logic [3:1][STUBS-1:0]       owned_next,      // stub went out in candidate c
+  input  logic [STUBS-1:0]            placed,           // track went out
 
-  // choice, registered for the crossing four cycles after its match, in two halves of
-  // the last crossing's tracks to be joined by the choice cycle
-  output logic [STUBS-1:0][1:0]       choose_current,
-  output logic [3:1][STUBS-1:0]       owned
+  // registered for the choice cycle
+  output logic [STUBS-1:0]            choose_current,
+  output logic [STUBS-1:0]            unvetoed
 );
 
   // stub use of the last crossing's tracks
@@ -39,7 +34,7 @@ module tf_ghost_owners
     if (uses_valid) last_uses <= uses;
   end
 
-  // the sort inputs hold a crossing sorted while run stayed high
+  // the sort inputs hold a crossing loaded while run stayed high
   logic held;
 
   always_ff @(posedge clk) begin
@@ -47,29 +42,41 @@ module tf_ghost_owners
     else if (sort_loaded) held <= 1'b1;
   end
 
-  always_ff @(posedge clk) begin
-    if (rst || !run)     owned <= '0;
-    else if (sort_valid) owned <= owned_next;
-  end
+  // overlap[a][i]: full chain a holds a stub of track i, two[a][i]: anchor a accepts two
+  // or more stubs of track i
+  logic [STUBS-1:0][STUBS-1:0] overlap_next, two_next, overlap, two;
 
-  // overlap[a][i]: full chain a holds a stub of last crossing's track i
-  logic [STUBS-1:0][STUBS-1:0] overlap_next, overlap;
-
-  always_comb begin
-    for (int a = 0; a < STUBS; a++) begin
-      for (int i = 0; i < STUBS; i++) overlap_next[a][i] = |(previous_uses[a] & last_uses[i]);
+  for (genvar a = 0; a < STUBS; a++) begin : g_anchor
+    for (genvar i = 0; i < STUBS; i++) begin : g_track
+      assign overlap_next[a][i] = |(previous_uses[a] & last_uses[i]);
+      assign two_next[a][i]     = at_least_two(previous_accept[a] & last_uses[i]);
     end
   end
 
   always_ff @(posedge clk) begin
     overlap <= overlap_next;
+    two     <= two_next;
   end
 
-  always_ff @(posedge clk) begin
-    for (int a = 0; a < STUBS; a++) begin
-      choose_current[a][0] <= held && |(overlap[a][4:0] & placed_next[4:0]);
-      choose_current[a][1] <= held && |(overlap[a][9:5] & placed_next[9:5]);
+  for (genvar a = 0; a < STUBS; a++) begin : g_choice
+    always_ff @(posedge clk) begin
+      choose_current[a] <= held && |(overlap[a] & placed);
+      unvetoed[a]       <= !(held && |(two[a] & placed));
     end
   end
+
+  // two or more bits set, as a tree of saturating pair counts
+  function automatic logic at_least_two(logic [STUBS-1:0] bits);
+    logic [1:0] count;
+    count = 2'd0;
+    for (int b = 0; b < STUBS; b += 2) begin
+      count = saturate(count, {bits[b] & bits[b+1], bits[b] ^ bits[b+1]});
+    end
+    return count[1];
+  endfunction
+
+  function automatic logic [1:0] saturate(logic [1:0] left, logic [1:0] right);
+    return {left[1] | right[1] | (left[0] & right[0]), (left[0] ^ right[0]) & !(left[1] | right[1])};
+  endfunction
 
 endmodule

@@ -1,35 +1,32 @@
 // Best-three selection and output word packing.
 // A surviving track takes place k when exactly k surviving tracks rank ahead of it. The
-// ghost stage counts them in two halves of the tracks, and the sum saturates at three. The
-// same places give the tracks and stubs that went out.
+// ghost stage counts them in two halves of the tracks, and the sum saturates at three.
 module tf_sort
   import tf_pkg::*;
 (
   input  logic                        clk,
   input  logic                        valid,
   input  logic [STUBS-1:0]            surviving,
-  input  logic [STUBS-1:0][1:0][1:0]  leading,
+  input  logic [STUBS-1:0][1:0][1:0]  leading,      // surviving tracks ahead of i, in two halves
   input  logic [STUBS-1:0][6:0]       rank,
   input  logic [STUBS-1:0]            sign,
   input  logic [STUBS-1:0][9:0]       candidate,
-  input  logic [STUBS-1:0][STUBS-1:0] sent_uses,
   input  logic                        error,
   input  logic [1:0]                  bxn,
 
-  output logic [WORD_BITS-1:0]        word,
-  output logic [STUBS-1:0]            placed_next,  // track went out
-  output logic [3:1][STUBS-1:0]       owned_next    // stub went out in candidate c
+  output logic [WORD_BITS-1:0]        word
 );
 
   // places
   logic [2:0][STUBS-1:0] place;
 
-  always_comb begin
-    for (int i = 0; i < STUBS; i++) begin
-      logic [1:0] count;
-      count = add(leading[i][0], leading[i][1]);
-      for (int k = 0; k < 3; k++) place[k][i] = surviving[i] && count == 2'(k);
-      placed_next[i] = surviving[i] && count != 2'd3;
+  for (genvar i = 0; i < STUBS; i++) begin : g_place
+    logic [1:0] count;
+
+    assign count = add(leading[i][0], leading[i][1]);
+
+    for (genvar k = 0; k < 3; k++) begin : g_rank
+      assign place[k][i] = surviving[i] && count == 2'(k);
     end
   end
 
@@ -38,31 +35,21 @@ module tf_sort
   logic [2:0]      best_sign;
   logic [2:0][9:0] best_candidate;
 
-  always_comb begin
-    for (int k = 0; k < 3; k++) begin
-      best_rank[k] = '0;
-      best_sign[k] = 1'b0;
-      best_candidate[k] = '0;
-      for (int i = 0; i < STUBS; i++) begin
-        if (place[k][i]) begin
-          best_rank[k] |= rank[i];
-          best_sign[k] |= sign[i];
-          best_candidate[k] |= candidate[i];
-        end
-      end
-    end
-  end
+  for (genvar k = 0; k < 3; k++) begin : g_best
+    logic [STUBS:0][6:0] rank_sum;
+    logic [STUBS:0][9:0] candidate_sum;
 
-  // owners of this crossing's stubs
-  always_comb begin
-    for (int k = 0; k < 3; k++) begin
-      for (int s = 0; s < STUBS; s++) begin
-        owned_next[k+1][s] = 1'b0;
-        for (int i = 0; i < STUBS; i++) begin
-          if (place[k][i] && sent_uses[i][s]) owned_next[k+1][s] = 1'b1;
-        end
-      end
+    assign rank_sum[0]      = '0;
+    assign candidate_sum[0] = '0;
+
+    for (genvar i = 0; i < STUBS; i++) begin : g_track
+      assign rank_sum[i+1]      = rank_sum[i] | (rank[i] & {7{place[k][i]}});
+      assign candidate_sum[i+1] = candidate_sum[i] | (candidate[i] & {10{place[k][i]}});
     end
+
+    assign best_rank[k]      = rank_sum[STUBS];
+    assign best_sign[k]      = |(sign & place[k]);
+    assign best_candidate[k] = candidate_sum[STUBS];
   end
 
   always_ff @(posedge clk) begin

@@ -1,16 +1,18 @@
 // Track stage: chains, rank lookups, sent-stub choice, veto, ghost cancellation and sort.
-// Every anchor builds a full and a current chain in the match cycle, and their rank indices
-// follow a cycle later. The full chains are looked up in that cycle and the current chains
-// in the next, on the two ports of five rank table copies, and the third cycle of each
-// crossing belongs to the host. The chosen entries are ordered and vetoed four cycles after
-// the match, cancelled in the fifth and sorted in the sixth, so the word follows
-// match_valid by seven cycles. The next crossing's choice is taken from that sort as it runs.
+// The match cycle only picks each chain's stub per station, one LUT deep, because the
+// accepts come from all over the matrix. The next cycle takes the phi of the two innermost
+// stations and the candidate fields, and the one after forms the rank indices. Full chains
+// are looked up then and current chains in the next cycle, on the two ports of five rank
+// table copies, and the third cycle of each crossing belongs to the host. The chosen
+// entries are registered and ordered when the current-chain entries come out, with the
+// choice and veto that the sort of the crossing before has just made. Cancellation
+// follows, and the sort writes the word a cycle later, eight cycles after the match.
 module tf_tracks
   import tf_pkg::*;
 (
   input  logic                   clk,
   input  logic                   rst,
-  input  logic                   run,
+  input  logic                   run,           // with match_valid: the crossing is released
 
   // matches
   input  logic                   match_valid,
@@ -38,34 +40,39 @@ module tf_tracks
 
   localparam int COPIES = STUBS / 2;
 
+  // schedule, in cycles after match_valid
+  localparam int LOOKUP = 2;             // full-chain indices at the rank table ports
+  localparam int CHOICE = LOOKUP + 3;    // current-chain entries out, choice and veto
+  localparam int SORT   = CHOICE + 2;    // word written, next crossing's choice made
+
+  if (TRACKS_DEPTH != SORT + 1) begin : g_depth_check
+    $error("tf_tracks writes its word %0d cycles after the match, not TRACKS_DEPTH", SORT + 1);
+  end
+
   // pair of a source stub towards a target station
   function automatic int pair(int source, int target);
     return 4 * source + (target < source / 2 ? target : target - 1);
   endfunction
 
-  // stage valids, by cycle after match_valid
-  logic [7:1] stage;
+  // stage valids, by cycle after match_valid, released crossings only
+  logic [TRACKS_DEPTH:1] stage;
 
   always_ff @(posedge clk) begin
     if (rst) stage <= '0;
-    else     stage <= {stage[6:1], match_valid};
+    else     stage <= {stage[TRACKS_DEPTH-1:1], match_valid && run};
   end
 
-  assign out_valid = stage[7];
+  assign out_valid = stage[TRACKS_DEPTH];
 
-  // chains
+  // stub selection, one LUT behind the accept registers
   logic [STUBS-1:0][STUBS-1:0]    current_uses, previous_uses, previous_accept;
   logic [STUBS-1:0][STATIONS-1:0] full_pattern, current_pattern;
-  logic [STUBS-1:0][11:0]         full_inner, full_outer, current_inner, current_outer;
-  logic [STUBS-1:0][10:0]         current_fields, previous_fields;
 
   for (genvar a = 0; a < STUBS; a++) begin : g_anchor
     tf_chain #(.ANCHOR(a)) chain (
-      .accept, .current, .previous,
-      .full_previous_uses(previous_uses[a]), .full_pattern(full_pattern[a]),
-      .full_inner(full_inner[a]), .full_outer(full_outer[a]),
-      .current_uses(current_uses[a]), .current_pattern(current_pattern[a]),
-      .current_inner(current_inner[a]), .current_outer(current_outer[a])
+      .accept,
+      .previous_uses(previous_uses[a]), .full_pattern(full_pattern[a]),
+      .current_uses(current_uses[a]), .current_pattern(current_pattern[a])
     );
 
     for (genvar b = 0; b < STUBS; b++) begin : g_previous
@@ -75,47 +82,62 @@ module tf_tracks
         assign previous_accept[a][b] = accept[pair(a, b / 2)][2 + b % 2];
       end
     end
-
-    assign current_fields[a]  = {current[a].phi[11:7], current[a].eta[5:1],
-                                 current[a].coarse_eta[1]};
-    assign previous_fields[a] = {previous[a].phi[11:7], previous[a].eta[5:1],
-                                 previous[a].coarse_eta[1]};
   end
 
   // match cycle registers
-  logic [STUBS-1:0][STATIONS-1:0]   full_pattern_1, current_pattern_1;
-  logic [STUBS-1:0][11:0]           full_inner_1, full_outer_1, current_inner_1, current_outer_1;
-  logic [STUBS-1:0][10:0]           current_fields_1, previous_fields_1;
-  logic [STUBS-1:0]                 present_1;
-  logic [3:1][STUBS-1:0][STUBS-1:0] current_uses_pipe, previous_uses_pipe, previous_accept_pipe;
-  logic [6:1]                       error_pipe;
-  logic [6:1][1:0]                  bxn_pipe;
+  logic [STUBS-1:0][STATIONS-1:0]          full_pattern_1, current_pattern_1;
+  logic [STUBS-1:0][16:0]                  current_phi_1, previous_phi_1;  // {upper bits + 256, phi}
+  logic [STUBS-1:0][10:0]                  current_fields_1, previous_fields_1;
+  logic [STUBS-1:0]                        present_1;
+  logic [CHOICE-1:1][STUBS-1:0][STUBS-1:0] current_uses_pipe;
+  logic [CHOICE-1:1][STUBS-1:0][STUBS-1:0] previous_uses_pipe;
+  logic [CHOICE-2:1][STUBS-1:0][STUBS-1:0] previous_accept_pipe;
+  logic [SORT:1]                           error_pipe;
+  logic [SORT:1][1:0]                      bxn_pipe;
+
+  for (genvar a = 0; a < STUBS; a++) begin : g_record
+    always_ff @(posedge clk) begin
+      present_1[a]         <= current[a].present;
+      current_phi_1[a]     <= {5'(current[a].phi[11:8]) + 5'd1, current[a].phi};
+      previous_phi_1[a]    <= {5'(previous[a].phi[11:8]) + 5'd1, previous[a].phi};
+      current_fields_1[a]  <= {current[a].phi[11:7], current[a].eta[5:1], current[a].coarse_eta[1]};
+      previous_fields_1[a] <= {previous[a].phi[11:7], previous[a].eta[5:1],
+                               previous[a].coarse_eta[1]};
+    end
+  end
 
   always_ff @(posedge clk) begin
     full_pattern_1    <= full_pattern;
-    full_inner_1      <= full_inner;
-    full_outer_1      <= full_outer;
     current_pattern_1 <= current_pattern;
-    current_inner_1   <= current_inner;
-    current_outer_1   <= current_outer;
-    current_fields_1  <= current_fields;
-    previous_fields_1 <= previous_fields;
-    for (int a = 0; a < STUBS; a++) present_1[a] <= current[a].present;
 
-    current_uses_pipe    <= {current_uses_pipe[2:1], current_uses};
-    previous_uses_pipe   <= {previous_uses_pipe[2:1], previous_uses};
-    previous_accept_pipe <= {previous_accept_pipe[2:1], previous_accept};
+    current_uses_pipe    <= {current_uses_pipe[CHOICE-2:1], current_uses};
+    previous_uses_pipe   <= {previous_uses_pipe[CHOICE-2:1], previous_uses};
+    previous_accept_pipe <= {previous_accept_pipe[CHOICE-3:1], previous_accept};
 
-    error_pipe <= {error_pipe[5:1], match_error};
-    bxn_pipe   <= {bxn_pipe[5:1], match_bxn};
+    error_pipe <= {error_pipe[SORT-1:1], match_error};
+    bxn_pipe   <= {bxn_pipe[SORT-1:1], match_bxn};
   end
 
-  // chain fields and rank indices, a cycle after the match
+  // chain phi and fields, a cycle after the match
   logic [STUBS-1:0]         full_valid, current_valid, full_eta_bit, current_eta_bit;
   logic [STUBS-1:0][9:0]    full_candidate, current_candidate;
-  logic [STUBS-1:0][10:0]   full_index, current_index;
+  logic [STUBS-1:0][16:0]   full_inner, full_outer, current_inner, current_outer;
 
-  for (genvar a = 0; a < STUBS; a++) begin : g_index
+  for (genvar a = 0; a < STUBS; a++) begin : g_chain
+    tf_chain_inner #(.STATION(a / 2)) full_stations (
+      .pattern(full_pattern_1[a]),
+      .current_uses(current_uses_pipe[1][a]), .previous_uses(previous_uses_pipe[1][a]),
+      .current_phi(current_phi_1), .previous_phi(previous_phi_1),
+      .phi_inner(full_inner[a]), .phi_outer(full_outer[a])
+    );
+
+    tf_chain_inner #(.STATION(a / 2)) current_stations (
+      .pattern(current_pattern_1[a]),
+      .current_uses(current_uses_pipe[1][a]), .previous_uses('0),
+      .current_phi(current_phi_1), .previous_phi(previous_phi_1),
+      .phi_inner(current_inner[a]), .phi_outer(current_outer[a])
+    );
+
     tf_chain_fields #(.STATION(a / 2)) full_summary (
       .anchor_present(present_1[a]), .pattern(full_pattern_1[a]),
       .current_uses(current_uses_pipe[1][a]), .previous_uses(previous_uses_pipe[1][a]),
@@ -129,27 +151,24 @@ module tf_tracks
       .current_fields(current_fields_1), .previous_fields(previous_fields_1),
       .valid(current_valid[a]), .eta_bit(current_eta_bit[a]), .candidate(current_candidate[a])
     );
-
-    tf_chain_index full_lookup (
-      .pattern(full_pattern_1[a]), .phi_inner(full_inner_1[a]), .phi_outer(full_outer_1[a]),
-      .eta_bit(full_eta_bit[a]), .index(full_index[a])
-    );
-
-    tf_chain_index current_lookup (
-      .pattern(current_pattern_1[a]), .phi_inner(current_inner_1[a]),
-      .phi_outer(current_outer_1[a]), .eta_bit(current_eta_bit[a]),
-      .index(current_index[a])
-    );
   end
 
-  logic [3:2][STUBS-1:0]      full_valid_pipe, current_valid_pipe;
-  logic [3:2][STUBS-1:0][9:0] full_candidate_pipe, current_candidate_pipe;
+  logic [STUBS-1:0][STATIONS-1:0]  current_pattern_2;
+  logic [STUBS-1:0][16:0]          current_inner_2, current_outer_2;
+  logic [STUBS-1:0]                current_eta_bit_2;
+  logic [CHOICE:2][STUBS-1:0]      full_valid_pipe, current_valid_pipe;
+  logic [CHOICE:2][STUBS-1:0][9:0] full_candidate_pipe, current_candidate_pipe;
 
   always_ff @(posedge clk) begin
-    full_valid_pipe        <= {full_valid_pipe[2], full_valid};
-    current_valid_pipe     <= {current_valid_pipe[2], current_valid};
-    full_candidate_pipe    <= {full_candidate_pipe[2], full_candidate};
-    current_candidate_pipe <= {current_candidate_pipe[2], current_candidate};
+    current_pattern_2 <= current_pattern_1;
+    current_inner_2   <= current_inner;
+    current_outer_2   <= current_outer;
+    current_eta_bit_2 <= current_eta_bit;
+
+    full_valid_pipe        <= {full_valid_pipe[CHOICE-1:2], full_valid};
+    current_valid_pipe     <= {current_valid_pipe[CHOICE-1:2], current_valid};
+    full_candidate_pipe    <= {full_candidate_pipe[CHOICE-1:2], full_candidate};
+    current_candidate_pipe <= {current_candidate_pipe[CHOICE-1:2], current_candidate};
   end
 
   // host requests
@@ -164,33 +183,63 @@ module tf_tracks
 
   assign host_hit    = host_valid && host_addr[31:24] == HOST_REGION_RANK;
   assign host_bad    = host_addr[23:14] != '0 || host_addr[13:11] >= 3'(COPIES);
-  assign host_slot   = !stage[1] && !stage[2];
+  assign host_slot   = !stage[LOOKUP] && !stage[LOOKUP+1];
   assign table_write = host_state == HOST_WAIT && host_slot && request_write && !rst;
 
   // rank table ports, full chains then current chains then the host
-  // Only the full-chain index goes to the ports unregistered. The address of the cycle
-  // after it is registered beforehand, the current-chain index or else the host's entry,
-  // so the port mux adds no level behind the full-chain index.
-  logic [COPIES-1:0][10:0] address_a, address_b, next_a, next_b;
-  logic [COPIES-1:0][8:0]  entry_a, entry_b;
+  // The index operands of each port are loaded with the full chain, then the current
+  // chain, and otherwise with operands that give the host's entry, which keeps the port mux
+  // off the path into the block RAM address. The host's step becomes a phi difference of
+  // 16 step, or of minus 16 step minus 1 for a negative sign.
+  logic [STUBS-1:0][STATIONS-1:0] port_pattern;
+  logic [STUBS-1:0][11:0]         port_inner, port_outer;
+  logic [STUBS-1:0][12:8]         port_inner_over, port_outer_over;
+  logic [STUBS-1:0]               port_eta_bit;
+  logic [STUBS-1:0][10:0]         rank_index;
+  logic [11:0]                    host_inner, host_outer;
 
-  always_ff @(posedge clk) begin
-    for (int k = 0; k < COPIES; k++) begin
-      if (stage[1]) begin
-        next_a[k] <= current_index[2*k];
-        next_b[k] <= current_index[2*k+1];
+  assign host_inner = request_entry[5] ? {4'd0, request_entry[4:1], 4'd1} : 12'd0;
+  assign host_outer = request_entry[5] ? 12'd0 : {4'd0, request_entry[4:1], 4'd0};
+
+  for (genvar a = 0; a < STUBS; a++) begin : g_index
+    always_ff @(posedge clk) begin
+      if (stage[LOOKUP-1]) begin
+        port_pattern[a]    <= full_pattern_1[a];
+        port_inner[a]      <= full_inner[a][11:0];
+        port_outer[a]      <= full_outer[a][11:0];
+        port_inner_over[a] <= full_inner[a][16:12];
+        port_outer_over[a] <= full_outer[a][16:12];
+        port_eta_bit[a]    <= full_eta_bit[a];
+      end else if (stage[LOOKUP]) begin
+        port_pattern[a]    <= current_pattern_2[a];
+        port_inner[a]      <= current_inner_2[a][11:0];
+        port_outer[a]      <= current_outer_2[a][11:0];
+        port_inner_over[a] <= current_inner_2[a][16:12];
+        port_outer_over[a] <= current_outer_2[a][16:12];
+        port_eta_bit[a]    <= current_eta_bit_2[a];
       end else begin
-        next_a[k] <= request_entry;
-        next_b[k] <= request_entry;
+        port_pattern[a]    <= request_entry[10:6];
+        port_inner[a]      <= host_inner;
+        port_outer[a]      <= host_outer;
+        port_inner_over[a] <= 5'(host_inner[11:8]) + 5'd1;
+        port_outer_over[a] <= 5'(host_outer[11:8]) + 5'd1;
+        port_eta_bit[a]    <= request_entry[0];
       end
     end
+
+    tf_chain_index lookup (
+      .pattern(port_pattern[a]), .phi_inner(port_inner[a]), .phi_outer(port_outer[a]),
+      .inner_over(port_inner_over[a]), .outer_over(port_outer_over[a]),
+      .eta_bit(port_eta_bit[a]), .index(rank_index[a])
+    );
   end
 
-  always_comb begin
-    for (int k = 0; k < COPIES; k++) begin
-      address_a[k] = stage[1] ? full_index[2*k] : next_a[k];
-      address_b[k] = stage[1] ? full_index[2*k+1] : next_b[k];
-    end
+  logic [COPIES-1:0][10:0] address_a, address_b;
+  logic [COPIES-1:0][8:0]  entry_a, entry_b;
+
+  for (genvar k = 0; k < COPIES; k++) begin : g_port
+    assign address_a[k] = rank_index[2*k];
+    assign address_b[k] = rank_index[2*k+1];
   end
 
   tf_rank_table #(.COPIES(COPIES)) rank_table (
@@ -223,14 +272,16 @@ module tf_tracks
             host_state <= HOST_SETTLE;
           end
         end
-        // the entry reaches the port address register
+        // the entry reaches the index operands
         HOST_SETTLE: begin
           host_state <= HOST_WAIT;
         end
         HOST_WAIT: begin
-          if (host_slot) begin
-            host_done  <= request_write;
-            host_state <= request_write ? HOST_IDLE : HOST_READ;
+          if (host_slot && request_write) begin
+            host_done  <= 1'b1;
+            host_state <= HOST_IDLE;
+          end else if (host_slot) begin
+            host_state <= HOST_READ;
           end
         end
         HOST_READ: begin
@@ -245,76 +296,79 @@ module tf_tracks
     end
   end
 
-  // full-chain entries leave the block RAMs a cycle before the current-chain entries
+  // full-chain entries a cycle before the current-chain entries
   logic [STUBS-1:0][7:0] rank_entry;
 
-  always_comb begin
-    for (int k = 0; k < COPIES; k++) begin
-      rank_entry[2*k]   = entry_a[k][7:0];
-      rank_entry[2*k+1] = entry_b[k][7:0];
-    end
+  for (genvar k = 0; k < COPIES; k++) begin : g_entry
+    assign rank_entry[2*k]   = entry_a[k][7:0];
+    assign rank_entry[2*k+1] = entry_b[k][7:0];
   end
 
-  // choice, veto, cancellation and sort
-  logic [STUBS-1:0][1:0]       choice;
-  logic [STUBS-1:0]            surviving, placed_next;
-  logic [3:1][STUBS-1:0]       owned, owned_next;
-  logic [STUBS-1:0][1:0][1:0]  leading;
-  logic [STUBS-1:0][STUBS-1:0] sent_uses;
-  logic [STUBS-1:0][6:0]       rank;
-  logic [STUBS-1:0]            sign;
-  logic [STUBS-1:0][9:0]       candidate;
+  // choice and veto, cancellation and sort
+  logic [STUBS-1:0]           choose_current, unvetoed, surviving, placed;
+  logic [STUBS-1:0][1:0][1:0] leading;
+  logic [STUBS-1:0][6:0]      rank;
+  logic [STUBS-1:0]           sign;
+  logic [STUBS-1:0][9:0]      candidate;
 
   tf_ghost_owners owners (
     .clk, .rst, .run,
-    .previous_uses(previous_uses_pipe[2]),
-    .uses_valid(stage[3]), .uses(current_uses_pipe[3]),
-    .sort_loaded(stage[5]), .sort_valid(stage[6]), .placed_next, .owned_next,
-    .choose_current(choice), .owned
+    .uses_valid(stage[CHOICE-2]), .uses(current_uses_pipe[CHOICE-2]),
+    .previous_uses(previous_uses_pipe[CHOICE-2]), .previous_accept(previous_accept_pipe[CHOICE-2]),
+    .sort_loaded(stage[SORT-1]), .placed,
+    .choose_current, .unvetoed
   );
 
   tf_ghost ghost (
-    .clk,
-    .current_uses(current_uses_pipe[3]), .previous_uses(previous_uses_pipe[3]),
-    .previous_accept(previous_accept_pipe[3]),
-    .full_valid(full_valid_pipe[3]), .current_valid(current_valid_pipe[3]),
-    .full_candidate(full_candidate_pipe[3]), .current_candidate(current_candidate_pipe[3]),
+    .clk, .load_tracks(stage[CHOICE]), .load_sort(stage[SORT-1]),
     .full_entry(rank_entry),
-    .choice, .owned, .current_entry(rank_entry),
-    .hold(stage[5]), .surviving, .leading, .rank, .sign, .candidate, .sent_uses
+    .current_uses(current_uses_pipe[CHOICE-1]), .previous_uses(previous_uses_pipe[CHOICE-1]),
+    .full_valid(full_valid_pipe[CHOICE]), .current_valid(current_valid_pipe[CHOICE]),
+    .full_candidate(full_candidate_pipe[CHOICE]), .current_candidate(current_candidate_pipe[CHOICE]),
+    .current_entry(rank_entry), .choose_current, .unvetoed,
+    .rank, .sign, .candidate, .surviving, .leading, .placed
   );
 
   tf_sort sort (
-    .clk, .valid(stage[6]), .surviving, .leading, .rank, .sign, .candidate, .sent_uses,
-    .error(error_pipe[6]), .bxn(bxn_pipe[6]),
-    .word(out_word), .placed_next, .owned_next
+    .clk, .valid(stage[SORT]), .surviving, .leading, .rank, .sign, .candidate,
+    .error(error_pipe[SORT]), .bxn(bxn_pipe[SORT]),
+    .word(out_word)
   );
 
 `ifndef SYNTHESIS
-  // A crossing chooses its chains three cycles after its match, from the sort inputs of the
-  // crossing before, which must have been loaded by then. It applies the veto a cycle later,
-  // from that crossing's owners, which must have been written. A crossing following too
-  // closely would read the owners of the crossing before the previous one.
-  logic [7:0] crossings_choosing, crossings_vetoing, crossings_loaded, crossings_sorted;
+  // A crossing makes its choice and veto a cycle before it uses them, from the placements
+  // that the crossing before loaded a cycle ahead of its sort. A crossing following too
+  // closely would take those of the crossing before the previous one. Each crossing is
+  // numbered at its match, and the held placements keep the number of their crossing
+  // until run low clears them.
+  logic [7:0]         crossings_matched, crossings_choosing, crossings_loaded;
+  logic [SORT:1][7:0] number;
+  logic [7:0]         sort_writer;
+  logic               sort_held;
 
   always_ff @(posedge clk) begin
+    number <= {number[SORT-1:1], crossings_matched};
     if (rst) begin
+      crossings_matched  <= '0;
       crossings_choosing <= '0;
-      crossings_vetoing  <= '0;
       crossings_loaded   <= '0;
-      crossings_sorted   <= '0;
+      sort_held          <= 1'b0;
     end else begin
-      if (stage[3]) crossings_choosing <= crossings_choosing + 8'd1;
-      if (stage[4]) crossings_vetoing <= crossings_vetoing + 8'd1;
-      if (stage[5]) crossings_loaded <= crossings_loaded + 8'd1;
-      if (stage[6]) crossings_sorted <= crossings_sorted + 8'd1;
-      if (stage[3]) begin
-        assert (crossings_loaded == crossings_choosing)
-          else $error("sent-stub owners read for the choice before the previous crossing sorted");
+      if (match_valid && run) crossings_matched <= crossings_matched + 8'd1;
+      if (stage[CHOICE-1]) crossings_choosing <= crossings_choosing + 8'd1;
+      if (stage[SORT-1]) crossings_loaded <= crossings_loaded + 8'd1;
+      if (!run) begin
+        sort_held <= 1'b0;
+      end else if (stage[SORT-1]) begin
+        sort_held   <= 1'b1;
+        sort_writer <= number[SORT-1];
       end
-      if (stage[4]) begin
-        assert (crossings_sorted == crossings_vetoing)
-          else $error("sent-stub owners read for the veto before the previous crossing wrote them");
+      if (stage[CHOICE-1]) begin
+        assert (crossings_loaded == crossings_choosing)
+          else $error("sent-stub choice made before the previous crossing reached its sort");
+        assert (!sort_held || sort_writer + 8'd1 == number[CHOICE-1])
+          else $error("sent-stub choice of crossing %0d made from the sort of crossing %0d",
+                      number[CHOICE-1], sort_writer);
       end
     end
   end

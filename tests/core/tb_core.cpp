@@ -494,6 +494,7 @@ class Bench {
   // output check
   void output_observe();
   void check_output(uint64_t cycle, uint64_t word);
+  void idle_output(uint64_t cycle, const char *what);
   void discover_latency();
   void latency_from_pattern();
   void adopt_latency(int latency, const char *how);
@@ -1083,7 +1084,7 @@ void Bench::adopt_latency(int latency, const char *how) {
 
 void Bench::check_output(uint64_t cycle, uint64_t word) {
   if (cycle < static_cast<uint64_t>(latency_)) {
-    ++idle_outputs_;  // a crossing before the first reset cycle
+    idle_output(cycle, "before the first crossing");
     return;
   }
   if ((cycle - latency_) % kCycles) {
@@ -1101,12 +1102,8 @@ void Bench::check_output(uint64_t cycle, uint64_t word) {
   record.seen = true;
 
   if (!record.running) {
-    ++idle_outputs_;
-    if (has_candidates(word)) {
-      ++protocol_.fail;
-      std::printf("FAIL candidates in the output of a crossing with in_run low, cycle %" PRIu64 ": %s\n",
-                  cycle, decode(word).c_str());
-    }
+    idle_output(cycle, has_candidates(word) ? "for a crossing with in_run low, with candidates"
+                                            : "for a crossing with in_run low");
     return;
   }
   if (cycle >= record.drop) {
@@ -1121,6 +1118,13 @@ void Bench::check_output(uint64_t cycle, uint64_t word) {
     ++crossings_.fail;
     report_mismatch(index, word);
   }
+}
+
+// Only crossings that entered with in_run have an output word.
+void Bench::idle_output(uint64_t cycle, const char *what) {
+  ++idle_outputs_;
+  ++protocol_.fail;
+  if (idle_outputs_ <= 10) std::printf("FAIL out_valid at cycle %" PRIu64 " %s\n", cycle, what);
 }
 
 void Bench::report_mismatch(size_t index, uint64_t word) {

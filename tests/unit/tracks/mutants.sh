@@ -7,20 +7,22 @@ mkdir -p "$work"
 
 # name, file, original text and replacement, separated by @@
 mutants=(
-  "tie_break@@tf_ghost.sv@@entry[i][6:0]}) >> 7);@@entry[i][6:0]} - 8'd1) >> 7);"
-  "previous_order@@tf_chain.sv@@= match[t][2] & !current_pattern[t];@@= match[t][2] & !match[t][3] & !current_pattern[t];"
+  "tie_break@@tf_ghost.sv@@entry_next[i][6:0]}) >> 7);@@entry_next[i][6:0]} - 8'd1) >> 7);"
+  "previous_order@@tf_chain.sv@@= match[2] & !(match[0] | match[1]);@@= match[2] & !match[3] & !(match[0] | match[1]);"
   "one_direction@@tf_chain.sv@@accept[pair(ANCHOR, t)][1] & accept[pair(2 * t + 1, STATION)][SLOT];@@accept[pair(ANCHOR, t)][1];"
-  "no_fallback@@tf_ghost_owners.sv@@choose_current[a][1] <= held && |(overlap[a][9:5] & placed_next[9:5]);@@choose_current[a][1] <= 1'b0;"
-  "veto_threshold@@tf_ghost.sv@@return count[1];@@return count[1] | count[0];"
-  "two_pass@@tf_ghost.sv@@cancelled |= threat[j][i] & unvetoed[j];@@cancelled |= threat[j][i] & unvetoed[j] & !(threat[0][j] & unvetoed[0]);"
+  "no_fallback@@tf_ghost_owners.sv@@choose_current[a] <= held && |(overlap[a] & placed);@@choose_current[a] <= 1'b0;"
+  "veto_threshold@@tf_ghost_owners.sv@@return count[1];@@return count[1] | count[0];"
+  "two_pass@@tf_ghost.sv@@assign cancels_next[i][j] = threat_next[i][j] & order_next[j][i];@@assign cancels_next[i][j] = threat_next[i][j] & order_next[j][i] & !(threat_next[j][0] & order_next[0][j]);"
   "run_low@@tf_ghost_owners.sv@@if (rst || !run)      held <= 1'b0;@@if (rst)      held <= 1'b0;"
-  "saturation@@tf_chain_index.sv@@{4{|difference[11:8]}}@@{4{|difference[11:9]}}"
-  "eta_bit@@tf_chain_fields.sv@@for (int t = CSC_STATIONS - 1; t >= 0; t--) begin@@for (int t = 0; t < CSC_STATIONS; t++) begin"
+  "saturation@@tf_chain_index.sv@@{inner_over, phi_inner[7:0]}@@{inner_over + 5'd1, phi_inner[7:0]}"
+  "eta_bit@@tf_chain_fields.sv@@pattern[0] ? selected[0] : pattern[1] ? selected[1] : selected[2];@@pattern[2] ? selected[2] : pattern[1] ? selected[1] : selected[0];"
   "copy_write@@tf_rank_table.sv@@.WEA(write)@@.WEA(write && k != 4)"
-  "no_hold@@tf_ghost.sv@@    if (hold) begin@@    if (1'b1) begin"
-  "owner_class@@tf_sort.sv@@if (place[k][i] && sent_uses[i][s])@@if ((place[k][i] || (k == 1 && place[0][i])) && sent_uses[i][s])"
+  "no_hold@@tf_ghost.sv@@    if (load_sort) begin@@    if (1'b1) begin"
+  "veto_grouping@@tf_ghost_owners.sv@@at_least_two(previous_accept[a] & last_uses[i]);@@at_least_two(previous_accept[a] & (last_uses[i] | last_uses[(i + 1) % STUBS]));"
   "word_order@@tf_sort.sv@@bxn, error, 3'b000,@@error, bxn, 3'b000,"
   "copy_range@@tf_tracks.sv@@host_addr[13:11] >= 3'(COPIES)@@host_addr[13:11] > 3'(COPIES)"
+  "unreleased@@tf_tracks.sv@@match_valid && run};@@match_valid};"
+  "host_sign@@tf_tracks.sv@@request_entry[4:1], 4'd1} : 12'd0;@@request_entry[4:1], 4'd0} : 12'd0;"
 )
 
 run_mutant() {

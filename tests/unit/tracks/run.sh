@@ -38,7 +38,7 @@ fi
 echo "owner-order assertion"
 "$work/obj/tb_tracks" +cadence_fault > "$work/fault.log" 2>&1
 fault_status=$?
-if [ $fault_status -eq 0 ] || ! grep -q "sent-stub owners read for the" "$work/fault.log"; then
+if [ $fault_status -eq 0 ] || ! grep -q "sent-stub choice" "$work/fault.log"; then
   echo "the owner-order assertion did not fire on a bad cadence"
   status=1
 else

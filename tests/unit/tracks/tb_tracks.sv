@@ -191,7 +191,7 @@ module tb_tracks;
   import tf_pkg::*;
   import tb_tracks_reference::*;
 
-  localparam int LATENCY = 7;
+  localparam int LATENCY = TRACKS_DEPTH;
 
   logic clk = 1'b0;
   always #4 clk = ~clk;
@@ -640,6 +640,42 @@ module tb_tracks;
     check(!model.vetoed[6] && !model.chose_current[8], "run low cleared the owners");
   endtask
 
+  // Crossings matched with run low give no word and write no owners, and the first word
+  // after run rises is that of the first crossing matched with run high. A crossing matched
+  // with run high still gives its word when run falls behind it.
+  task automatic case_unreleased();
+    crossing_t x, y;
+    stop_run();
+    x = two_tracks();
+    run = 1'b0;
+    for (int n = 0; n < 3; n++) begin
+      match_valid = 1'b1;
+      accept = x.accept;
+      current = x.current;
+      previous = x.previous;
+      match_error = x.error;
+      match_bxn = x.bxn;
+      wait_cycles(3);
+    end
+    run = 1'b1;
+    last_records = x.current;
+    y = empty_crossing();
+    put_stub(y, 6, 1520, 30, 0);
+    put_stub(y, 8, 1540, 30, 0);
+    link(y, 6, 8);
+    link_previous(y, 6, 0);
+    link_previous(y, 6, 4);
+    link_previous(y, 8, 2);
+    issue(y, 0);
+    run = 1'b0;
+    check(!model.vetoed[6] && !model.chose_current[8] && model.winner[0] >= 0,
+          "unreleased crossings sent nothing");
+    wait_cycles(LATENCY + 2);
+    run = 1'b1;
+    model.clear_owners();
+    last_records = '0;
+  endtask
+
   // a table write reaches the next crossing that reads the entry
   task automatic case_table_update();
     crossing_t x;
@@ -793,6 +829,7 @@ module tb_tracks;
       case_ties();
       case_one_pass();
       case_run_low();
+      case_unreleased();
       case_table_update();
       case_reset();
       random_traffic(3000, 1'b0, 30);
