@@ -129,14 +129,14 @@ module tf_core
   // front
   logic                  early_valid, record_valid, crossing_error;
   record_t [STUBS-1:0]   early, record;
-  logic                  front_done, front_error;
+  logic                  front_done, front_error, front_raw_valid;
   logic [31:0]           front_rdata;
 
   tf_front front (
     .clk, .rst, .in_run, .in_slot, .in_frame, .in_lane_up, .lane_enable,
     .dt_phi_scale, .dt_phi_offset, .dt_bend_scale, .dt_eta, .dt_coarse_eta,
     .early_valid, .early, .record_valid, .record, .crossing_error,
-    .raw_valid, .raw_stub, .raw_present, .raw_error,
+    .raw_valid(front_raw_valid), .raw_stub, .raw_present, .raw_error,
     .sram_addr, .sram_we, .sram_wdata, .sram_drive, .sram_rdata,
     .host_valid, .host_write, .host_addr, .host_wdata,
     .host_done(front_done), .host_error(front_error), .host_rdata(front_rdata)
@@ -176,6 +176,12 @@ module tf_core
     if (rst) run_pipe <= '0;
     else     run_pipe <= {run_pipe[RUN_DELAY-2:0], in_run};
   end
+
+  // The readout pairs the raw stubs and the output word of a crossing by counting both
+  // strobes, so the raw stubs also go out only for crossings that entered with in_run.
+  localparam int RAW_DELAY = 3;
+
+  assign raw_valid = front_raw_valid && run_pipe[RAW_DELAY-1];
 
   // tracks
   logic        tracks_done, tracks_error;
