@@ -21,10 +21,11 @@ TABLES := $(BUILD)/tables
 CELLS_BB := $(shell yosys-config --datdir)/ecp5/cells_bb.v
 
 .PHONY: check tools tfmodel model-test tables formal model lint unit core-test pins synth pack \
-        full core-long netlist coverage four-state top-test efficiency release clean
+        full core-long netlist coverage four-state top-test top-short top-pins-short top-eth-short \
+        top-eth efficiency release clean
 
-# everything CI runs
-check: tools model-test formal lint pins flow-check unit core-test synth pack faults
+# everything CI runs; independent steps may run side by side (make -j)
+check: tools model-test formal lint pins flow-check unit core-test synth pack faults top-short
 
 tools:
 	flow/check_tools.sh
@@ -65,6 +66,19 @@ unit:
 core-test: tfmodel
 	BUILD=$(abspath $(BUILD)) MODEL_BUILD=$(abspath $(MODEL_BUILD)) tests/core/run.sh short
 
+# top level at the pins and at the Ethernet port, short runs: a failed check passes only when
+# tests/known_misses.txt lists it
+KNOWN_MISSES := python3 tests/misses.py --list tests/known_misses.txt
+
+top-short: top-pins-short top-eth-short
+	tests/test_misses.sh
+
+top-pins-short:
+	$(KNOWN_MISSES) --suite top_tb -- env BUILD=$(abspath $(BUILD)) tests/top_tb/run.sh short
+
+top-eth-short:
+	$(KNOWN_MISSES) --suite top_eth -- env BUILD=$(abspath $(BUILD)) tests/top_eth/run.sh short
+
 # whole design
 synth:
 	mkdir -p $(BUILD)/synth
@@ -99,6 +113,9 @@ four-state:
 top-test: tfmodel
 	BUILD=$(abspath $(BUILD)) tests/top_tb/run.sh long
 
+top-eth:
+	BUILD=$(abspath $(BUILD)) tests/top_eth/run.sh long
+
 # the efficiency record's runs
 EFFICIENCY_RUNS := single:11 triple:12 split:13 r9:14 mixed:15
 efficiency: tables
@@ -111,7 +128,7 @@ efficiency: tables
 	  grep -E "^\| efficiency \|" $(BUILD)/efficiency/$$kind.txt | sed "s/^/$$kind /"; \
 	done
 
-release: check full core-long netlist coverage four-state top-test efficiency
+release: check full core-long netlist coverage four-state top-test top-eth efficiency
 
 clean:
 	rm -rf $(BUILD)/*

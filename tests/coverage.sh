@@ -37,9 +37,20 @@ cp "$work/core/coverage/core_short.dat" "$work/data/" 2>/dev/null || fail "no co
 testbench tracks env COVERAGE_DIR="$work/data" TRACKS_WORK="$work/tracks" tests/unit/tracks/run.sh
 testbench lanes env COVERAGE_DIR="$work/data" LANES_BUILD="$work/lanes" tests/unit/lanes/run.sh
 testbench readout env COVERAGE_DIR="$work/data" READOUT_BUILD="$work/readout" tests/unit/readout/run.sh
-for file in tracks.dat lanes_edges_0_3.dat readout_readout.dat; do
+testbench eth env COVERAGE_DIR="$work/data" BUILD_DIR="$work/eth" tests/unit/eth/run.sh
+testbench front env COVERAGE_DIR="$work/data" BUILD_DIR="$work/front" tests/unit/front/run.sh
+testbench matrix env COVERAGE_DIR="$work/data" MATRIX_WORK="$work/matrix" tests/unit/matrix/run.sh
+for file in tracks.dat lanes_edges_0_3.dat readout_readout.dat eth.dat front.dat matrix.dat; do
   [ -s "$work/data/$file" ] || fail "no coverage file $file"
 done
+
+# top level at the pins and at the Ethernet port, short runs, failures as listed misses
+for suite in top_tb top_eth; do
+  testbench "$suite" python3 tests/misses.py --suite "$suite" --list tests/known_misses.txt -- \
+    env COVERAGE_DIR="$work/data" BUILD="$work/$suite" "tests/$suite/run.sh" short
+done
+ls "$work"/data/top_tb_*.dat "$work"/data/top_eth_*.dat > /dev/null 2>&1 ||
+  fail "no coverage file from the top-level testbenches"
 
 # A run of a unit testbench without its coverage folder drops its file in the working folder
 [ ! -e coverage.dat ] || fail "a testbench wrote coverage.dat into the checkout"
