@@ -14,7 +14,7 @@ Case  Severity Failing case                                   Fix               
 ===== ======== ============================================== ============================================== ======================================== ======
 R1    high     A lane 5 ns later than budgeted misses a       Release set in core cycles, output start in    Top-level sweep of the latest lane over  open
                fixed FIFO read and waits a crossing (9.8 BX). frames, budget worked at the worst phase.      one crossing in 1 ns steps
-R2    high     CLKDIVF restarts on any of seven edge cycles   Start-up strobe retimed by the lane PLL's      Relock test at all seven start phases    open
+R2    high     CLKDIVF restarts on any of seven edge cycles   Start-up strobe retimed by the lane PLL's      Relock test at all seven start phases    pass
                after a relock, moving the frame clock.        40.08 MHz output, bit slips compared with the
                                                               first lock.
 R3    high     A domain reset makes the register bridge       Toggles loaded from the other side in reset,   Access during and just after each        pass
@@ -61,15 +61,18 @@ S6    high     BUSY ignores accepted L1As whose events are    Room reserved at e
 Where the cases are tested
 --------------------------
 
-A row is marked pass when the tests below exist and pass on the design as it stands. The
-top-level tests at the pins (R1, R2, R10 and S2) are not complete, so those rows stay open.
+A row is marked pass when the tests below exist and pass on the design as it stands. R1 and
+S2 stay open because the latency at the pins is over the limit at every phase, and R10
+because no routed report of the ME3 SRAM path has been read yet.
 
 ===== ==================================================================================
 Case  Tests
 ===== ==================================================================================
 R2    ``tests/unit/lanes`` runs every one of the seven divider start edges and checks the
-      latency after each resync. The relock through the reset controller at the pins is
-      still to be tested.
+      latency after each resync. ``tests/top_tb`` (long run) relocks twice at each of the
+      seven start edges through the reset controller and checks the slips against the first
+      lock, the output word position and the latency, which are the same every time. The
+      latency itself is over the limit (R1).
 R3    ``formal/bridge.m``, and ``tests/unit/bridge`` with each side reset in mid-request,
       in the first cycle after release and with the target clock stopped
 R4    ``formal/derandomizer.m``, and ``tests/unit/readout`` with a resync and a core reset

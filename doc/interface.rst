@@ -416,8 +416,8 @@ local table       read in cycle 0               in slot 2
 SRAM              addresses of stubs 2s and     address in slot 0, then data two
                   2s + 1 in cycles 1 and 2      cycles later for a write
 window table      read in cycle 4               first cycle that is not in slot 1
-rank table        full chains in cycle 12,      first cycle outside the lookups, slot 2
-                  current chains in cycle 13    while the pipeline runs
+rank table        full chains in cycle 13,      first cycle outside the lookups, slot 0
+                  current chains in cycle 14    while the pipeline runs
 ``BXN_OFFSET``    cycle 0                       any cycle
 ``DT_BEND_SCALE`` cycle 1                       any cycle
 ``LANE_ENABLE``   cycle 2                       any cycle
@@ -448,7 +448,7 @@ to every L1A that reaches the core two or more core cycles after the write, and 
 the cycle right after the write may combine the new crossing count with the old window
 position. ``ZERO_SUPPRESSION`` applies to every event whose building starts after the
 write, and header bit 3 shows which setting an event used. The lane settings (``RELEASE``,
-``WINDOW``, ``OUTPUT_START``, ``OUTPUT_WINDOW``, ``BOARD``, ``TRAIN_OFFSET`` and the
+``WINDOW``, ``OUTPUT_START``, ``BOARD``, ``TRAIN_OFFSET`` and the
 expected IDs) are used by the training and release that follow the next RESYNC, so they
 are written before it. Their effect when written while the lanes run is not defined.
 

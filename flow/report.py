@@ -8,11 +8,12 @@ FMAX = re.compile(r"Max frequency for clock\s+'([^']+)':\s+([\d.]+) MHz \((PASS|
 HOLD_SUMMARY = re.compile(r"(\d+) Hold/min time violations")
 HOLD_PATH = re.compile(r"Hold(/min)? time violation for")
 UTIL = re.compile(r"Info:\s+(\w+):\s+(\d+)/\s*(\d+)\s+(\d+)%")
+CROSSING = re.compile(r"Max delay (\S+ \S+|<async>)\s+-> (\S+ \S+|<async>)\s*:\s+([\d.]+) ns")
 
 
 def parse(path):
     text = open(path, errors="replace").read()
-    result = {"path": path, "clocks": {}, "util": {}, "hold": 0, "errors": []}
+    result = {"path": path, "clocks": {}, "util": {}, "hold": 0, "crossings": {}, "errors": []}
 
     # the last timing summary is the routed one
     sections = text.split("Info: Routing..")
@@ -23,6 +24,13 @@ def parse(path):
         result["clocks"][name] = (float(achieved), float(target), verdict)
     if routed and not result["clocks"]:
         result["errors"].append("no clock summary after routing")
+
+    # longest routed path of every pair of clocks, which nextpnr does not time
+    for source, sink, delay in CROSSING.findall(routed):
+        name = f"{source.replace('$glbnet$', '')} -> {sink.replace('$glbnet$', '')}"
+        result["crossings"][name] = float(delay)
+    if routed and not result["crossings"]:
+        result["errors"].append("no clock crossing delays after routing")
 
     summary = HOLD_SUMMARY.findall(routed)
     if summary:
@@ -54,7 +62,7 @@ def main():
         try:
             runs.append(parse(path))
         except OSError as error:
-            runs.append({"path": path, "clocks": {}, "util": {}, "hold": 0,
+            runs.append({"path": path, "clocks": {}, "util": {}, "hold": 0, "crossings": {},
                          "errors": [f"cannot read log: {error}"]})
 
     lines = ["| log | clock | achieved MHz | target MHz | verdict |", "|---|---|---|---|---|"]
@@ -72,6 +80,13 @@ def main():
     for run in runs:
         errors = "; ".join(run["errors"][:3]) or "none"
         lines.append(f"| {run['path']} | {run['hold']} | {errors} | {'yes' if run['met'] else 'no'} |")
+    for run in runs:
+        if run["crossings"]:
+            lines.append("")
+            lines.append(f"| clock crossing, {run['path']} | longest routed path, ns |")
+            lines.append("|---|---|")
+            for name, delay in sorted(run["crossings"].items()):
+                lines.append(f"| {name} | {delay:.2f} |")
     if runs and runs[0]["util"]:
         lines.append("")
         lines.append("| resource | used | available |")

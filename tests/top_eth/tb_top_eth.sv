@@ -1264,9 +1264,9 @@ module tb_top_eth;
     execute_done("lane settings", ok);
   endtask
 
-  // Commissioning (doc/lanes.rst, Release and output start settings): RELEASE is lowered
-  // until the latest lane's check occupancy reaches 0 and then raised by one frame, and
-  // OUTPUT_START is stepped until the output start occupancy is two.
+  // Commissioning (doc/lanes.rst, Release and output start settings): RELEASE is the earliest
+  // setting whose check passes plus one core cycle, and OUTPUT_START the earliest frame whose
+  // first word passes the output lanes' start check.
   task automatic latest_occupancy(output int occupancy);
     bit ok, ready;
     new_request();
@@ -1284,52 +1284,51 @@ module tb_top_eth;
   endtask
 
   task automatic commission(output bit ok);
-    int     low_zero, high_positive, occupancy, setting;
+    int     failing, passing, occupancy, setting;
     longint k;
     logic [31:0] value;
-    bit     found;
 
     score_next = 1'b0;
-    low_zero = -1;
-    high_positive = 4096;
+    failing = -1;
+    passing = 4096;
     setting = release_setting;
-    found = 1'b0;
     ok = 1'b0;
-    for (int attempt = 0; attempt < 14 && !found; attempt++) begin
+    for (int attempt = 0; attempt < 14 && passing != failing + 1; attempt++) begin
       release_setting = setting;
       write_register(32'h0600_2FF0, 32'(setting));
       resync(k);
       wait_until(crossing_time(k + 2 + (release_setting + 6) / 3 + 4));
       latest_occupancy(occupancy);
-      if (occupancy < 0) begin
-        setting = setting + 3;
-        continue;
-      end
-      if (occupancy == 0 && setting > low_zero) low_zero = setting;
-      if (occupancy > 0 && setting < high_positive) high_positive = setting;
-      if (low_zero >= 0 && high_positive == low_zero + 1) found = 1'b1;
-      else if (low_zero < 0) setting = setting - ((occupancy * 3 - 3) / 2 > 1 ? (occupancy * 3 - 3) / 2 : 1);
-      else if (high_positive == 4096) setting = low_zero + 1;
-      else setting = (low_zero + high_positive) / 2;
+      if (occupancy < 0) failing = setting > failing ? setting : failing;
+      else if (setting < passing) passing = setting;
+      if (passing == 4096) setting = setting + 3;
+      else if (failing < 0) setting = setting - ((occupancy * 3 + 1) / 2 > 1 ? (occupancy * 3 + 1) / 2 : 1);
+      else setting = (failing + passing) / 2;
     end
-    if (!found) return;
-    release_setting = low_zero + 2;
+    if (passing != failing + 1) return;
+    release_setting = passing + 1;
     write_register(32'h0600_2FF0, 32'(release_setting));
 
+    // output start from a few frames after the release, upwards until the start check passes,
+    // then down to its earliest frame
+    failing = -1;
+    passing = 4096;
     setting = release_setting * 2 / 3 + 8;
-    found = 1'b0;
-    for (int attempt = 0; attempt < 8 && !found; attempt++) begin
+    for (int attempt = 0; attempt < 12 && passing != failing + 1; attempt++) begin
       output_start_setting = setting < 258 ? 258 : setting;
       write_register(32'h0600_1FF2, 32'(output_start_setting));
       resync(k);
       wait_until(crossing_time(k + 2 + output_start_setting / 2 + 4));
       read_register(32'h0600_1201, value);
-      occupancy = int'(value[4:0]);
-      if (occupancy == 2) found = 1'b1;
-      else if (occupancy == 0) setting = output_start_setting + 4;
-      else setting = output_start_setting - (occupancy - 2);
+      if (value[8]) failing = output_start_setting > failing ? output_start_setting : failing;
+      else if (output_start_setting < passing) passing = output_start_setting;
+      if (passing == 4096) setting = output_start_setting + 4;
+      else if (failing < 0) setting = output_start_setting - 1;
+      else setting = (failing + passing) / 2;
     end
-    ok = found;
+    output_start_setting = passing;
+    write_register(32'h0600_1FF2, 32'(output_start_setting));
+    ok = passing == failing + 1;
   endtask
 
   //--------------------------------------------------------------------------------------------
