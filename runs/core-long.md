@@ -43,3 +43,20 @@ words never reach the pins. The run is at the core boundary, with the SRAM model
 core's ports, so neither the lanes nor the I/O timing take part. The latency of 18 core
 cycles is over the 16 that the architecture's latency table gives the core (see the known
 issues in the README).
+
+## Second run, after the track stage rework
+
+The same command ran on commit 29924c6 (track stage rebuilt for timing, words only for
+released crossings, raw stubs gated the same way). Every compared crossing matched again.
+
+| Figure | First run | Second run |
+|---|---|---|
+| crossings driven | 1,000,015 | 1,000,015 |
+| compared, matching the model | 986,758 | 986,755 |
+| compared, differing | 0 | 0 |
+| outputs of crossings that entered with in_run low | counted only | 0, now a failure when seen |
+| latency, in_slot 0 to out_valid | 18 core cycles | 19, the same after all 2,185 resyncs and resets |
+| crossings matched while a host request was in progress | 768,156 | 782,566 |
+| checks | 2,427,377 passed, 0 failed | 2,426,646 passed, 0 failed |
+
+The Verilator build took 226 s on a machine loaded with place and route runs.

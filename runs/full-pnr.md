@@ -79,3 +79,24 @@ and a registered interface between the derandomizer and the Ethernet packer. The
 receivers are about four times the plan's LUT estimate and crowd the die. The latency
 budget is already over, so the transfer stage has to be paid for elsewhere (see the known
 issues in the README). The committed seed must also be given time to finish routing.
+
+## Second run of the same design, all four seeds
+
+`make full` was run again at commit 43008d2 (RTL as in the first run) so that every seed
+could finish. The machine carried other work at the same time, so the times are long.
+
+| Seed | Placement | Routing | core_clk | eth_clk | rgmii_rxc | frame clocks | Hold |
+|---|---|---|---|---|---|---|---|
+| 1 (committed) | done | stopped after 5,300 s with 57 wires still overused | none | none | none | none | none |
+| 2 | 524 s | 3,684 s | 82.54 FAIL | 108.01 FAIL | 180.93 | 85.67, 90.19 | 0 |
+| 3 | 584 s | 5,778 s | 90.07 FAIL | 85.28 FAIL | 119.70 FAIL | 81.95, 96.97 | 0 |
+| 4 | 577 s | 6,343 s | 82.82 FAIL | 89.53 FAIL | 170.36 | 88.55, 100.46 | 0 |
+
+Seed 2 repeated the first run's figures exactly. On every seed the core path is the one
+from the matrix's accept registers into the track stage, and the Ethernet path the one from
+the derandomizer's read-ahead registers into the event packer (seed 3: 11.7 ns, 9.2 ns of it
+routing, ending on `ethernet.events.high_half` clock enables). Seed 3 also misses the RGMII
+receive clock, from the receive FIFO's write pointer to the receive MAC's clock enables
+(8.4 ns, 6.8 ns routing). Router1 spent its last hour on seed 1 going back and forth over the
+same few dozen wires, so the committed seed again has no routed result from this design.
+The RTL changes that followed address both paths (see the next run).

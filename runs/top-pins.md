@@ -46,3 +46,34 @@ pins, against 5, 16 and 5 in the architecture's table.
 Registers go through the bridge's request port, not the Ethernet pins, and the tables are
 loaded by backdoor. The 1 ms lock wait is shortened to 10 us. Some checks read internal
 signals (training times, the latency split). Readout and events are not checked here.
+
+## Second run: relocks settle, latency 27.9 to 30.7 core cycles
+
+`tests/top_tb/run.sh LONG` ran again on commit 29924c6, after the lane, track stage and
+core changes. Every word that reached the pins matched the model (19,613 words), and every
+relock at every start edge came back with the first lock's slips, word position and latency.
+The 42 failed checks are all the latency limit.
+
+    tests/top_tb/run.sh LONG     # 161 passed, 42 failed (472 s, three simulations at a time)
+
+| Check | First run | Second run |
+|---|---|---|
+| training inside the 128-crossing idle, 270 ns of skew | 84.6 crossings at worst | 87.4 |
+| words against the model | 15,951, 0 mismatches | 19,613, 0 mismatches |
+| first words after a resync | 6 pre-release words | none |
+| relock at each of seven start edges, twice (R2) | 7 of 14 settle | 14 of 14 settle, slips, word position and latency as at the first lock |
+| latency at the pins | 279.7 to 291.7 ns | 231.6 to 255.2 ns (27.85 to 30.69 core cycles) |
+| latency split, latest lane to slot 0 | 7.4 to 9.3 cycles | 5.42 to 7.30 |
+| latency split, slot 0 to output FIFO write | 19.0 | 20.0 |
+| latency split, FIFO write to output pins | 6.7 to 7.2 | 3.21 to 3.71 |
+
+The relocks settle because the receivers now keep their trained tap through a frame reset and
+wait for the next resync instead of training on data, and because only a new lock resets the
+rerun count. The input side gained two cycles from the alignment FIFO write on the falling
+frame edge and the new release rule, and the output side three from the tagged output FIFO
+entries that replace the synchronized start occupancy. The track stage took one cycle more to
+reach 161 MHz out of context, so the core now takes 20 cycles against the budget's 16. The
+lowest latency (27.85 cycles) comes from the relock run at start edge 1, whose latest lane
+falls just after a release cycle; the sweep over one crossing gives 29.14 to 30.69.
+
+BUSY now falls 926 ns after the crossing domain leaves reset (it fell 18 crossings before).
