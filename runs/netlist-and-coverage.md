@@ -38,3 +38,34 @@ The RTL of the lanes changed during this run (commit 724bb9f), so the figure mus
 again on one commit. The Ethernet, front and matrix testbenches are C++ benches that do
 not write coverage yet. Their code is reached in part through the core testbench (front
 and matrix), not at all for the Ethernet port.
+
+## Second run, commit 29924c6
+
+### Netlist smoke test
+
+`tests/netlist/run.sh` synthesized the reworked core (173 s: 11,088 LUT4, 6,594 CCU2C,
+16,486 flip-flops, 53 DP16KD, 40 PDPW16KD, 88 MULT18X18D) and ran the smoke stream and the
+four review cases on the netlist. It passed: 1,511 crossings driven, 1,468 compared and
+equal, 0 differing, 18,228 checks passed, 1,553 s in all on a loaded machine (build 741 s).
+
+### Line coverage
+
+`tests/coverage.sh` now also runs the Ethernet, front and matrix unit testbenches and the
+short runs of both top-level testbenches (through `tests/misses.py`, so the listed latency
+misses of the pin-level run do not stop it). The total is 97.3 % (2,855 of 2,935 lines),
+above the 90 % target; the script took 2,457 s.
+
+| Part | First run | Second run |
+|---|---|---|
+| rtl/core | reached through the core testbench | 100.0 % (552 lines) |
+| rtl/lanes | 86.7 % in tf_lanes.sv | 93.6 % (500 lines) |
+| rtl/eth | 0 % | 99.4 % (926 lines) |
+| rtl/readout | reached | 99.9 % |
+| rtl/top and tf_top.sv | 0 % | between 77.2 % (tf_side_control.sv) and 100 % |
+| total | 51.5 % | 97.3 % |
+
+The lowest files are `tf_side_control.sv` (13 of 57 lines missed: the rerun limit and the
+start-up time-out, which no test provokes), `tf_reset_ctrl.sv` (23 of 136: host writes of
+some controller registers and the forced restart) and `tf_lanes.sv` (22 of 192). Verilator's
+line points are coarse: a file of continuous assignments such as `tf_chain.sv` has three,
+so the figure says little about conditions within a line.
