@@ -2,123 +2,18 @@
 # The board at its Ethernet port against the model: SHORT for CI, LONG for a run record
 set -uo pipefail
 
-mode=$(echo "${1:-SHORT}" | tr '[:lower:]' '[:upper:]')
-case $mode in
-  SHORT | LONG) ;;
-  *)
-    echo "usage: $0 [SHORT|LONG]" >&2
-    exit 2
-    ;;
-esac
+bench=top_eth
+default_jobs=2
+source "$(dirname "$0")/../common/bench.sh"
 
-root=$(cd "$(dirname "$0")/../.." && pwd)
-cd "$root"
-build=${BUILD:-build}
-case $build in /*) ;; *) build=$root/$build ;; esac
-work=$build/top_eth
-jobs=${JOBS:-2}
-seed=${SEED:-1}
-run_dir=$work/$(echo "$mode" | tr '[:upper:]' '[:lower:]')
-mkdir -p "$run_dir"
-start=$SECONDS
+build_bench tb_top_eth tests/top_eth/rgmii_phy.sv tests/top_eth/tb_top_eth.sv
 
-# a step before the simulations that fails ends the run as one failed check
-die() {
-  echo "FAIL $1"
-  echo "0 passed, 1 failed"
-  exit 1
-}
+summary='^(PASS|FAIL|latency at|table blocks|tables loaded|simulated)'
 
-# model library, tfmodel and the tables
-model_build=${MODEL_BUILD:-$work/model}
-if ! { cmake -S "$root/model" -B "$model_build" -DCMAKE_BUILD_TYPE=Release > "$work/cmake.log" 2>&1 &&
-       cmake --build "$model_build" --target tfmodel -j "$jobs" >> "$work/cmake.log" 2>&1; }; then
-  tail -20 "$work/cmake.log"
-  die "model build, see $work/cmake.log"
-fi
-tfmodel=$model_build/tfmodel
-library=$model_build/libtfmodel_lib.a
-
-tables=$work/tables
-if [ ! -f "$tables/registers.hex" ] || [ "$tfmodel" -nt "$tables/registers.hex" ]; then
-  rm -rf "$tables"
-  "$tfmodel" tables --out "$tables" --seed 1 > "$work/tables.log" || die "tfmodel tables, see $work/tables.log"
-fi
-
-# lane traffic: the mixed stream of single, triple, split, R9 and random events
-if [ "$mode" = SHORT ]; then crossings=4000; else crossings=20000; fi
-"$tfmodel" events --tables "$tables" --kind mixed --crossings "$crossings" --seed "$seed" \
-  --out "$run_dir/mixed.txt" > "$run_dir/events.log" 2>&1 || die "tfmodel events, see $run_dir/events.log"
-python3 tests/top_eth/stream.py "$run_dir/mixed.txt" "$run_dir/stream.hex" || die "stream conversion"
-stream_crossings=$(( $(wc -l < "$run_dir/stream.hex") / 26 ))
-
-# RTL, the package first
-rtl=(rtl/tf_pkg.sv)
-while IFS= read -r file; do rtl+=("$file"); done \
-  < <(find rtl -name '*_pkg.sv' ! -name tf_pkg.sv | sort; find rtl -name '*.sv' ! -name '*_pkg.sv' | sort)
-models=(sim/ecp5/*.sv)
-
-# build
-if ! verilator --binary --timing -j "$jobs" --top-module tb_top_eth -Wno-fatal -Wno-lint -Wno-style \
-     --timescale 1ps/1ps -CFLAGS "-I$root/model/include" -LDFLAGS "$library" \
-     -MAKEFLAGS "OPT_FAST=-O2 OPT_SLOW=-O1 OPT_GLOBAL=-O1" \
-     ${COVERAGE_DIR:+--coverage-line} --Mdir "$work/obj" -o tb_top_eth \
-     "${rtl[@]}" "${models[@]}" tests/common/lane_sender.sv tests/top_tb/sram_part.sv \
-     tests/top_tb/output_receiver.sv tests/top_eth/rgmii_phy.sv tests/top_eth/tb_top_eth.sv \
-     tests/top_eth/model_dpi.cpp > "$work/build.log" 2>&1; then
-  grep -E '%Error' "$work/build.log" | head -20
-  die "build, see $work/build.log"
-fi
-echo "built in $((SECONDS - start)) s"
-tb=$work/obj/tb_top_eth
-common=(+tables="$tables" +stream="$run_dir/stream.hex" +stream_crossings="$stream_crossings" +seed="$seed"
-        +verilator+error+limit+1000 +verilator+seed+"$seed")
-
-passed=0
-failed=0
-
-# Tally of one finished run. Design assertions that fired count as one failed check each run.
-tally() {
-  local name=$1 expect=$2 log=$run_dir/$1.log
-  local line p f assertions
-  line=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$log" | tail -1)
-  if [ -z "$line" ]; then
-    tail -5 "$log"
-    echo "FAIL $name: no result line, see $log"
-    failed=$((failed + 1))
-    return
-  fi
-  p=$(echo "$line" | cut -d' ' -f1)
-  f=$(echo "$line" | cut -d' ' -f3)
-  assertions=$(grep -c 'Assertion failed' "$log")
-  if [ "$expect" = pass ]; then
-    grep -E '^(PASS|FAIL|latency at|table blocks|tables loaded|simulated)' "$log" | sed "s/^/$name: /"
-    passed=$((passed + p))
-    failed=$((failed + f))
-    if [ "$assertions" -gt 0 ]; then
-      echo "$name: FAIL design assertions: $assertions failed, first: $(grep -m1 'Assertion failed' "$log" | sed 's/.*Assertion failed in //')"
-      failed=$((failed + 1))
-    fi
-  elif grep -q '^FAIL 1 CSC local tables, blocks' "$log"; then
-    echo "$name: planted fault caught: $(grep -m1 '^FAIL 1 CSC local tables, blocks' "$log" | sed 's/^FAIL //')"
-    passed=$((passed + 1))
-  else
-    echo "$name: FAIL planted fault not caught, see $log"
-    failed=$((failed + 1))
-  fi
-}
-
-# one simulation in the background, each writing its own coverage file
-launch() {
-  local name=$1
-  shift
-  "$tb" "${common[@]}" "$@" ${COVERAGE_DIR:++verilator+coverage+file+$COVERAGE_DIR/top_eth_$name.dat} \
-    > "$run_dir/$name.log" 2>&1 &
-}
-
-# at most $jobs simulations at once
-throttle() {
-  while [ "$(jobs -rp | wc -l)" -ge "$jobs" ]; do wait -n; done
+# A planted fault is caught when the CSC local table block check names it.
+planted_caught() {
+  grep -q '^FAIL 1 CSC local tables, blocks' "$1" &&
+    echo "planted fault caught: $(grep -m1 '^FAIL 1 CSC local tables, blocks' "$1" | sed 's/^FAIL //')"
 }
 
 # SHORT writes the rank table over Ethernet and checks it through the blocks read back from
@@ -151,6 +46,4 @@ fi
 for name in $names; do tally "$name" pass; done
 tally planted fail
 
-echo "logs in $run_dir, $((SECONDS - start)) s in all"
-echo "$passed passed, $failed failed"
-[ "$failed" = 0 ]
+finish

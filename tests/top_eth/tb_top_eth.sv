@@ -4,36 +4,7 @@
 module tb_top_eth;
   import tf_pkg::*;
 
-  // The simulated crossing is 24.948 ns so that every clock is a whole number of picoseconds.
-  localparam int CROSSING = 24948;
-  localparam int FIRST_EDGE = CROSSING / 2;
-  localparam int BIT = CROSSING / 14;
-  localparam int SENDER_LATENCY = 2;
-  localparam int MAX_SKEW = 270000;
-  localparam int JITTER = 60;
-  localparam int LIMIT_CROSSINGS = 9;
-  localparam int BOARD_NUMBER = 9;
-  localparam int ORBIT = 3564;
-  localparam int MAX_STREAM = 40000;
-  localparam int RING = 65536;
-  localparam int MISMATCH_PRINTS = 30;
-
-  // results
-  int passed = 0, failed = 0;
-
-  task automatic check(input bit condition, input string name, input string detail);
-    if (condition) begin
-      passed++;
-      $display("PASS %s: %s", name, detail);
-    end else begin
-      failed++;
-      $display("FAIL %s: %s", name, detail);
-    end
-  endtask
-
-  function automatic string ns(input longint picoseconds);
-    return $sformatf("%0.3f ns", real'(picoseconds) / 1000.0);
-  endfunction
+  `include "board_timing.svh"
 
   // string literals of unequal length in a ?: are padded in Verilator, strings are not
   function automatic string choose(input bit condition, input string chosen, input string other);
@@ -44,71 +15,11 @@ module tb_top_eth;
     return $sformatf("%0.2f us", real'(picoseconds) / 1000000.0);
   endfunction
 
-  // clocks; the crossing clock keeps its grid when it stops and returns
-  logic bx_clk_p = 1'b0, osc_25m = 1'b0;
-  bit   bx_running = 1'b1;
+  // PHY receive side, driven by the PHY model
+  logic       rgmii_rxc, rgmii_rx_ctl;
+  logic [3:0] rgmii_rxd;
 
-  initial begin
-    longint half;
-    half = 0;
-    forever begin
-      #(CROSSING / 2);
-      half++;
-      bx_clk_p = bx_running && half[0];
-    end
-  end
-
-  // free-running oscillator, 50 ppm slow
-  always #20001 osc_25m = !osc_25m;
-
-  function automatic longint crossing_time(input longint k);
-    return longint'(FIRST_EDGE) + k * CROSSING;
-  endfunction
-
-  function automatic longint crossing_now();
-    return ($time - FIRST_EDGE) / CROSSING;
-  endfunction
-
-  task automatic wait_until(input longint moment);
-    if (moment > $time) #(moment - $time);
-  endtask
-
-  task automatic wait_crossings(input longint count);
-    wait_until(crossing_time(crossing_now() + count));
-  endtask
-
-  // fast commands, held for the crossing whose edge takes them, from half a crossing before
-  logic fc_bc0 = 1'b0, fc_resync = 1'b0, fc_l1a = 1'b0, fc_ec0 = 1'b0;
-
-  function automatic longint next_command_crossing();
-    longint k;
-    k = crossing_now() + 1;
-    if (crossing_time(k) - CROSSING / 2 <= $time) k++;
-    return k;
-  endfunction
-
-  // design under test and the board
-  logic [LANES-1:0]     lane_pad;
-  logic [OUT_LANES-1:0] out_lane_p;
-  logic [18:0] me1_sram_addr, me2_sram_addr, me3_sram_addr;
-  wire  [17:0] me1_sram_data, me2_sram_data, me3_sram_data;
-  logic        me1_sram_clk, me2_sram_clk, me3_sram_clk;
-  logic        me1_sram_we_n, me2_sram_we_n, me3_sram_we_n;
-  logic        rgmii_rxc, rgmii_rx_ctl, rgmii_txc, rgmii_tx_ctl, phy_mdc, phy_reset_n, fc_busy;
-  logic [3:0]  rgmii_rxd, rgmii_txd, led;
-  wire         phy_mdio;
-
-  tf_top dut (
-    .bx_clk_p, .osc_25m, .rgmii_rxc,
-    .csc_lane_p(lane_pad[CSC_LANES-1:0]), .dt_lane_p(lane_pad[LANES-1:CSC_LANES]), .out_lane_p,
-    .me1_sram_addr, .me1_sram_data, .me1_sram_clk, .me1_sram_we_n,
-    .me2_sram_addr, .me2_sram_data, .me2_sram_clk, .me2_sram_we_n,
-    .me3_sram_addr, .me3_sram_data, .me3_sram_clk, .me3_sram_we_n,
-    .rgmii_rx_ctl, .rgmii_rxd, .rgmii_txc, .rgmii_tx_ctl, .rgmii_txd,
-    .phy_mdc, .phy_mdio, .phy_reset_n,
-    .fc_bc0, .fc_resync, .fc_l1a, .fc_ec0, .fc_busy,
-    .led
-  );
+  `include "board_lanes.svh"
 
   assign phy_mdio = 1'bz;
 
@@ -120,25 +31,12 @@ module tb_top_eth;
     .received_frames(phy_frames), .bad_frames(phy_bad_frames)
   );
 
-  // The controller waits for 1 ms of stable locks and the PHY reset lasts 10 ms. Once a count
-  // has started, the testbench moves it on to its last 10 us, because Verilator takes no
-  // defparam below the top level.
-  localparam int STABLE_SKIP = 25000 - 250;
+  // The PHY reset lasts 10 ms. Once its count has started, the testbench moves it on to its
+  // last 10 us, because Verilator takes no defparam below the top level.
   localparam int PHY_RESET_SKIP = 1_250_000 - 1250;
-
-  always @(negedge osc_25m) begin
-    if (dut.reset_control.core_stable == 2) dut.reset_control.core_stable = STABLE_SKIP;
-    if (dut.reset_control.left_stable == 2) dut.reset_control.left_stable = STABLE_SKIP;
-    if (dut.reset_control.right_stable == 2) dut.reset_control.right_stable = STABLE_SKIP;
-    if (dut.reset_control.eth_stable == 2) dut.reset_control.eth_stable = STABLE_SKIP;
-  end
 
   always @(negedge dut.eth_clk)
     if (dut.ethernet.phy_reset_count == 2) dut.ethernet.phy_reset_count = 21'(PHY_RESET_SKIP);
-
-  sram_part me1 (.pin_clk(me1_sram_clk), .pin_addr(me1_sram_addr), .pin_we_n(me1_sram_we_n), .pin_data(me1_sram_data));
-  sram_part me2 (.pin_clk(me2_sram_clk), .pin_addr(me2_sram_addr), .pin_we_n(me2_sram_we_n), .pin_data(me2_sram_data));
-  sram_part me3 (.pin_clk(me3_sram_clk), .pin_addr(me3_sram_addr), .pin_we_n(me3_sram_we_n), .pin_data(me3_sram_data));
 
   function automatic logic [17:0] sram_entry(input int station, input int address);
     case (station)
@@ -149,18 +47,11 @@ module tb_top_eth;
   endfunction
 
   // model tables
-  string       tables_dir, model_tables_dir;
   logic [15:0] local_model [6 * 8192];
   logic [17:0] window_model [PAIRS * 1024];
   logic [8:0]  rank_model [2048];
-  logic [31:0] register_model [8];            // 0x10 to 0x17
-  logic [31:0] lane_enable_model, bxn_offset_model;
 
   task automatic read_models;
-    int          file, found;
-    string       name;
-    logic [31:0] value;
-    logic [31:0] dt_eta [2], dt_coarse [2];
     for (int table_index = 0; table_index < 6; table_index++)
       $readmemh($sformatf("%s/local_%0d.hex", tables_dir, table_index), local_model, table_index * 8192,
                 table_index * 8192 + 8191);
@@ -171,30 +62,7 @@ module tb_top_eth;
     me2.load({tables_dir, "/sram_1.hex"});
     me3.load({tables_dir, "/sram_2.hex"});
 
-    file = $fopen({tables_dir, "/registers.hex"}, "r");
-    if (file == 0) $fatal(1, "cannot read %s/registers.hex", tables_dir);
-    while (!$feof(file)) begin
-      found = $fscanf(file, "%s %h\n", name, value);
-      if (found != 2) continue;
-      case (name)
-        "dt_phi_scale_0":  register_model[0] = value;
-        "dt_phi_scale_1":  register_model[1] = value;
-        "dt_phi_offset_0": register_model[2] = value;
-        "dt_phi_offset_1": register_model[3] = value;
-        "dt_bend_scale_0": register_model[4] = value;
-        "dt_bend_scale_1": register_model[5] = value;
-        "dt_eta_0":        dt_eta[0] = value;
-        "dt_eta_1":        dt_eta[1] = value;
-        "dt_coarse_eta_0": dt_coarse[0] = value;
-        "dt_coarse_eta_1": dt_coarse[1] = value;
-        "lane_enable":     lane_enable_model = value;
-        "bxn_offset":      bxn_offset_model = value;
-        default:           $fatal(1, "registers.hex: unknown name %s", name);
-      endcase
-    end
-    $fclose(file);
-    register_model[6] = {24'd0, dt_coarse[0][1:0], dt_eta[0][5:0]};
-    register_model[7] = {24'd0, dt_coarse[1][1:0], dt_eta[1][5:0]};
+    read_registers_file();
   endtask
 
   // Block RAM contents by backdoor, except the tables that are loaded over Ethernet, which
@@ -234,385 +102,12 @@ module tb_top_eth;
     end
   end
 
-  // stream of lane words from tfmodel events, {frame 1, frame 2} of 26 lanes per crossing
-  logic [13:0] stream [MAX_STREAM * LANES];
-  int          stream_crossings = 0;
-
-  function automatic logic [13:0] stream_word(input int lane, input longint index);
-    return stream[int'(index % stream_crossings) * LANES + lane];
-  endfunction
-
-  // A run is what the senders do after one RESYNC: idle, the link ID, then stream data.
-  typedef struct {
-    longint resync_crossing;
-    longint first_idle;
-    longint base;
-    int     release_used;
-    int     latest_delay;
-    bit     scored;
-  } run_t;
-
-  run_t runs [$];
-
-  function automatic logic [11:0] link_id(input int lane);
-    return {6'(1 + lane / 3), 6'(lane)};
-  endfunction
-
-  function automatic logic [13:0] lane_frames(input logic [11:0] word);
-    return {word[11:6], ~^word[11:6], word[5:0], ^word[5:0]};
-  endfunction
-
-  function automatic logic [13:0] sender_word(input int lane, input longint k);
-    int current;
-    current = -1;
-    foreach (runs[index]) if (runs[index].first_idle <= k) current = index;
-    if (current < 0) return stream_word(lane, k);
-    if (k < runs[current].first_idle + 128) return {IDLE_FRAME1, IDLE_FRAME2};
-    if (k == runs[current].first_idle + 128) return lane_frames(link_id(lane));
-    return stream_word(lane, runs[current].base + k - runs[current].first_idle - 129);
-  endfunction
-
-  // senders
-  int          lane_delay [LANES];
-  logic [13:0] lane_word [LANES];
-  int          lane_index [LANES];
-
-  for (genvar lane = 0; lane < LANES; lane++) begin : sender
-    lane_sender #(.CROSSING_PS(CROSSING), .FIRST_EDGE_PS(FIRST_EDGE), .JITTER_PS(JITTER)) cable (
-      .delay_ps(lane_delay[lane]), .word(lane_word[lane]), .index(lane_index[lane]), .pad(lane_pad[lane])
-    );
-  end
-
-  int lane_index_seen [LANES] = '{default: -1};
-  int lane_count = LANES;
-
-  always @(lane_index) begin
-    for (int lane = 0; lane < lane_count; lane++) begin
-      if (lane_index[lane] != lane_index_seen[lane]) begin
-        lane_index_seen[lane] = lane_index[lane];
-        lane_word[lane] = sender_word(lane, longint'(lane_index[lane]));
-      end
-    end
-  end
-
-  function automatic int latest_delay();
-    int latest;
-    latest = 0;
-    foreach (lane_delay[lane]) if (lane_delay[lane] > latest) latest = lane_delay[lane];
-    return latest;
-  endfunction
-
-  // BC0 every orbit, on a grid that a relock moves by a multiple of four crossings
-  longint bc0_crossing = -1, next_bc0 = -1;
-
-  initial begin
-    wait (led[3]);
-    wait_crossings(40);
-    next_bc0 = next_command_crossing();
-    forever begin
-      longint k;
-      k = next_command_crossing();
-      wait_until(crossing_time(k) - CROSSING / 2);
-      if (k == next_bc0) begin
-        fc_bc0 = 1'b1;
-        if (bc0_crossing < 0 || (k - bc0_crossing) % ORBIT != 0) bc0_crossing = k;
-        next_bc0 = k + ORBIT;
-        wait_until(crossing_time(k) + CROSSING / 2);
-        fc_bc0 = 1'b0;
-      end
-    end
-  end
-
-  // settings as written, and RESYNC
-  int release_setting = 432, output_start_setting = 320;
-  int restarts = 0;
-  bit score_next = 1'b0;
-
-  task automatic resync(output longint k);
-    run_t run;
-    k = next_command_crossing();
-    wait_until(crossing_time(k) - CROSSING / 2);
-    run.resync_crossing = k;
-    run.first_idle      = k + SENDER_LATENCY;
-    run.base            = 0;
-    if (runs.size() > 0) begin
-      longint sent;
-      sent = run.first_idle - (runs[runs.size() - 1].first_idle + 129);
-      run.base = runs[runs.size() - 1].base + (sent > 0 ? sent : 0);
-    end
-    run.release_used = release_setting < 5 ? 5 : release_setting;
-    run.latest_delay = latest_delay();
-    run.scored       = score_next;
-    runs.push_back(run);
-    restarts++;
-    $display("RESYNC in crossing %0d at %s, release %0d, output start %0d", k, ns($time), release_setting,
-             output_start_setting);
-    fc_resync = 1'b1;
-    wait_until(crossing_time(k) + CROSSING / 2);
-    fc_resync = 1'b0;
-  endtask
-
-  // output lanes
-  logic        listening = 1'b1;
-  int          out_words [OUT_LANES], out_id_words [OUT_LANES], out_unexpected [OUT_LANES];
-  int          out_off_grid [OUT_LANES];
-  logic [11:0] out_word_data [OUT_LANES], out_id [OUT_LANES];
-  logic        out_parity_ok [OUT_LANES];
-  longint      out_start [OUT_LANES];
-
-  typedef struct {
-    int          run;
-    int          index;
-    logic [11:0] data;
-    logic        parity_ok;
-    longint      start;
-  } out_entry_t;
-
-  // Each lane keeps its words in a ring of its own, because an array of queues indexed by a
-  // variable pops zeros in Verilator 5.046.
-  localparam int OUT_RING = 64;
-  out_entry_t out_ring [OUT_LANES][OUT_RING];
-  int         ring_in [OUT_LANES], ring_out [OUT_LANES];
-  int         lane_run [OUT_LANES], lane_next [OUT_LANES];
-  int         id_errors = 0, step_errors = 0, parity_errors = 0;
-
-  for (genvar lane = 0; lane < OUT_LANES; lane++) begin : receiver
-    output_receiver #(.CROSSING_PS(CROSSING)) far_end (
-      .pad(out_lane_p[lane]), .restarts, .listening, .words(out_words[lane]), .word(out_word_data[lane]),
-      .word_parity_ok(out_parity_ok[lane]), .word_start(out_start[lane]), .id_words(out_id_words[lane]),
-      .received_id(out_id[lane]), .unexpected(out_unexpected[lane]), .off_grid(out_off_grid[lane])
-    );
-  end
-
-  int out_id_seen [OUT_LANES], out_words_seen [OUT_LANES];
-
-  always @(out_id_words) begin
-    for (int lane = 0; lane < OUT_LANES; lane++) begin
-      if (out_id_words[lane] != out_id_seen[lane]) begin
-        out_id_seen[lane] = out_id_words[lane];
-        lane_run[lane] = runs.size() - 1;
-        lane_next[lane] = 0;
-        if (out_id[lane] != {6'(BOARD_NUMBER), 6'(lane)}) id_errors++;
-      end
-    end
-  end
-
-  always @(out_words) begin
-    for (int lane = 0; lane < OUT_LANES; lane++) begin
-      if (out_words[lane] != out_words_seen[lane]) begin
-        out_entry_t entry;
-        out_words_seen[lane] = out_words[lane];
-        entry.run = lane_run[lane];
-        entry.index = lane_next[lane];
-        entry.data = out_word_data[lane];
-        entry.parity_ok = out_parity_ok[lane];
-        entry.start = out_start[lane];
-        out_ring[lane][ring_in[lane] % OUT_RING] = entry;
-        ring_in[lane]++;
-        lane_next[lane]++;
-      end
-    end
-    assemble();
-  end
-
-  // Word i of a run's output is data crossing i of that run. A lane may end a run with one
-  // word more, made of the last data and the returning idle, which is dropped.
-  task automatic assemble;
-    out_entry_t  entry [OUT_LANES];
-    logic [59:0] word;
-    bit          ready;
-    int          newest;
-    ready = 1'b1;
-    for (int lane = 0; lane < OUT_LANES; lane++) if (ring_in[lane] == ring_out[lane]) ready = 1'b0;
-    if (!ready) return;
-    for (int lane = 0; lane < OUT_LANES; lane++) entry[lane] = out_ring[lane][ring_out[lane] % OUT_RING];
-    newest = entry[0].run;
-    for (int lane = 1; lane < OUT_LANES; lane++) if (entry[lane].run > newest) newest = entry[lane].run;
-    for (int lane = 0; lane < OUT_LANES; lane++) begin
-      if (entry[lane].run != newest) begin
-        ring_out[lane]++;
-        ready = 1'b0;
-      end
-    end
-    if (!ready) begin
-      assemble();
-      return;
-    end
-    for (int lane = 0; lane < OUT_LANES; lane++) begin
-      ring_out[lane]++;
-      word[59 - 6 * lane -: 6] = entry[lane].data[11:6];
-      word[29 - 6 * lane -: 6] = entry[lane].data[5:0];
-      if (!entry[lane].parity_ok && runs[entry[0].run].scored) parity_errors++;
-      if (entry[lane].index != entry[0].index || entry[lane].start != entry[0].start) step_errors++;
-    end
-    score(entry[0].run, entry[0].index, word, entry[0].start);
-  endtask
-
-  // scoreboard
-  import "DPI-C" function int model_open(input string tables);
-  import "DPI-C" function void model_reset();
-  import "DPI-C" function longint model_step(input byte unsigned frame1[], input byte unsigned frame2[],
-                                             input int lane_up, input int bx);
-
-  typedef struct {
-    int     words;
-    int     mismatches;
-    int     offset;            // output words ahead of the run's first data crossing
-    longint latency_first;
-    longint latency_min;
-    longint latency_max;
-  } run_result_t;
-
-  localparam int ALIGN_WORDS = 32;
-  localparam int MAX_OFFSET = 12;
-
-  run_result_t results [int];
-  logic [59:0] expected_words [RING];
-  logic [59:0] early_words [ALIGN_WORDS];
-  longint      early_starts [ALIGN_WORDS];
-  int          score_run = -1, score_words = 0, model_next = 0;
-  int          mismatches = 0, compared = 0;
-
-  // output words at the pins of the run being scored, by data crossing, for the readout
-  logic [59:0] pin_words [RING];
-  int          pin_index [RING];
-
-  function automatic int expected_bx(input run_t run, input int index);
-    longint number;
-    number = run.resync_crossing + run.release_used / 3 + index - bc0_crossing;
-    return int'(((number % ORBIT) + ORBIT) % ORBIT);
-  endfunction
+  `include "board_scoring.svh"
 
   // {frame 1, frame 2} of every lane in data crossing index of a run
   function automatic logic [13:0] data_word(input run_t run, input int lane, input int index);
     return sender_word(lane, run.first_idle + 129 + index);
   endfunction
-
-  task automatic expected_word(input int index, output logic [59:0] word);
-    run_t run;
-    run = runs[score_run];
-    while (model_next <= index) begin
-      byte unsigned frame1 [LANES], frame2 [LANES];
-      for (int lane = 0; lane < lane_count; lane++) begin
-        logic [13:0] sent;
-        sent = data_word(run, lane, model_next);
-        frame1[lane] = 8'(sent[13:7]);
-        frame2[lane] = 8'(sent[6:0]);
-      end
-      expected_words[model_next % RING] = 60'(model_step(frame1, frame2, int'({LANES{1'b1}}), expected_bx(run, model_next)));
-      model_next++;
-    end
-    word = expected_words[index % RING];
-  endtask
-
-  task automatic start_scoring(input int run_number);
-    finish_alignment();
-    score_run = run_number;
-    score_words = 0;
-    model_next = 0;
-    model_reset();
-    foreach (pin_index[index]) pin_index[index] = -1;
-    results[run_number] = '{words: 0, mismatches: 0, offset: -1, latency_first: 0, latency_min: 0, latency_max: 0};
-  endtask
-
-  task automatic score(input int run_number, input int index, input logic [59:0] word, input longint start);
-    if (!runs[run_number].scored) return;
-    if (run_number != score_run) start_scoring(run_number);
-    if (index != score_words) begin
-      mismatches++;
-      $display("MISMATCH run %0d: output word %0d where word %0d was due", run_number, index, score_words);
-    end
-    score_words = index + 1;
-    if (results[run_number].offset >= 0) begin
-      compare(index, word, start);
-    end else begin
-      early_words[index % ALIGN_WORDS] = word;
-      early_starts[index % ALIGN_WORDS] = start;
-      if (score_words == ALIGN_WORDS) finish_alignment();
-    end
-  endtask
-
-  // The first words of a run decide where its data crossing 0 is, so that the rest is still
-  // compared when the board sends words ahead of it.
-  task automatic finish_alignment;
-    run_result_t result;
-    int          best, best_matches, words;
-    logic [59:0] expected;
-    if (score_run < 0 || results[score_run].offset >= 0) return;
-    words = score_words < ALIGN_WORDS ? score_words : ALIGN_WORDS;
-    best = 0;
-    best_matches = -1;
-    for (int offset = 0; offset <= MAX_OFFSET && offset < words; offset++) begin
-      int agree;
-      agree = 0;
-      for (int index = offset; index < words; index++) begin
-        expected_word(index - offset, expected);
-        if (early_words[index] == expected) agree++;
-      end
-      if (agree > best_matches) begin
-        best = offset;
-        best_matches = agree;
-      end
-    end
-    if (2 * best_matches < words - best) best = 0;
-    result = results[score_run];
-    result.offset = best;
-    results[score_run] = result;
-    if (best != 0)
-      $display("run %0d: data crossing 0 is output word %0d after the link ID, not word 0", score_run, best);
-    for (int index = best; index < words; index++) compare(index, early_words[index], early_starts[index]);
-  endtask
-
-  task automatic compare(input int index, input logic [59:0] word, input longint start);
-    run_t        run;
-    run_result_t result;
-    logic [59:0] expected;
-    longint      k, latency;
-    int          data_crossing;
-
-    run = runs[score_run];
-    result = results[score_run];
-    data_crossing = index - result.offset;
-    expected_word(data_crossing, expected);
-    k = run.first_idle + 129 + data_crossing;
-    compared++;
-    result.words++;
-    pin_words[data_crossing % RING] = word;
-    pin_index[data_crossing % RING] = data_crossing;
-    if (word != expected) begin
-      mismatches++;
-      result.mismatches++;
-      if (mismatches <= MISMATCH_PRINTS)
-        $display("MISMATCH crossing %0d (run %0d, data crossing %0d, stream crossing %0d): got %015h, expected %015h",
-                 k, score_run, data_crossing, run.base + data_crossing, word, expected);
-    end
-    latency = start - (crossing_time(k) + run.latest_delay);
-    if (result.words == 1) begin
-      result.latency_first = latency;
-      result.latency_min = latency;
-      result.latency_max = latency;
-    end
-    if (latency < result.latency_min) result.latency_min = latency;
-    if (latency > result.latency_max) result.latency_max = latency;
-    results[score_run] = result;
-  endtask
-
-  task automatic result_of(input int run_number, output run_result_t result);
-    if (run_number == score_run) finish_alignment();
-    if (results.exists(run_number)) result = results[run_number];
-    else result = '{words: 0, mismatches: 0, offset: -1, latency_first: 0, latency_min: 0, latency_max: 0};
-  endtask
-
-  // The output of a run ends some crossings after its last input crossing.
-  task automatic drain;
-    wait_crossings(3 * LIMIT_CROSSINGS + MAX_SKEW / CROSSING + 4);
-  endtask
-
-  task automatic traffic_run(input int data_crossings, output longint k);
-    score_next = 1'b1;
-    resync(k);
-    wait_until(crossing_time(k + SENDER_LATENCY + 129 + data_crossings));
-  endtask
 
   task automatic check_words(input string name, input int run_number, input int minimum);
     run_result_t result;
@@ -635,11 +130,6 @@ module tb_top_eth;
   localparam logic [15:0] EVENT_PORT = 16'd50002;
   localparam int          DATA_WORDS = 360;
 
-  localparam logic [31:0] MGMT_STATUS = 32'h1000_0000;
-  localparam logic [31:0] MGMT_RERUN_LIMIT = 32'h1000_0002;
-  localparam logic [31:0] MGMT_LOSS_CROSSING = 32'h1000_0010;
-  localparam logic [31:0] MGMT_SLIP_LEFT = 32'h1000_0014;
-  localparam logic [31:0] MGMT_SLIP_RIGHT = 32'h1000_0015;
   localparam logic [31:0] ETH_EVENT_IP = 32'h1000_0103;
   localparam logic [31:0] ETH_EVENT_PORT = 32'h1000_0104;
   localparam logic [31:0] ETH_EVENT_MAC_HIGH = 32'h1000_0105;
@@ -1264,71 +754,15 @@ module tb_top_eth;
     execute_done("lane settings", ok);
   endtask
 
-  // Commissioning (doc/lanes.rst, Release and output start settings): RELEASE is the earliest
-  // setting whose check passes plus one core cycle, and OUTPUT_START the earliest frame whose
-  // first word passes the output lanes' start check.
-  task automatic latest_occupancy(output int occupancy);
-    bit ok, ready;
+  // every lane's alignment FIFO status in one request, none ready when it fails
+  task automatic latest_occupancy(output int occupancy, output int latest_lane);
+    logic [31:0] fifo [LANES];
+    bit          ok;
     new_request();
-    for (int lane = 0; lane < LANES; lane++) add_read(32'h0600_2000 + 32'(lane) * 32'h10, 1);
+    for (int lane = 0; lane < LANES; lane++) add_read(lane_address(2, lane, 0), 1);
     execute_done("alignment FIFO status", ok);
-    occupancy = 99;
-    ready = ok;
-    for (int lane = 0; lane < LANES && ok; lane++) begin
-      logic [31:0] value;
-      value = read_data[lane];
-      if (!value[16] || value[17]) ready = 1'b0;
-      if (int'(value[5:0]) < occupancy) occupancy = int'(value[5:0]);
-    end
-    if (!ready) occupancy = -1;
-  endtask
-
-  task automatic commission(output bit ok);
-    int     failing, passing, occupancy, setting;
-    longint k;
-    logic [31:0] value;
-
-    score_next = 1'b0;
-    failing = -1;
-    passing = 4096;
-    setting = release_setting;
-    ok = 1'b0;
-    for (int attempt = 0; attempt < 14 && passing != failing + 1; attempt++) begin
-      release_setting = setting;
-      write_register(32'h0600_2FF0, 32'(setting));
-      resync(k);
-      wait_until(crossing_time(k + 2 + (release_setting + 6) / 3 + 4));
-      latest_occupancy(occupancy);
-      if (occupancy < 0) failing = setting > failing ? setting : failing;
-      else if (setting < passing) passing = setting;
-      if (passing == 4096) setting = setting + 3;
-      else if (failing < 0) setting = setting - ((occupancy * 3 + 1) / 2 > 1 ? (occupancy * 3 + 1) / 2 : 1);
-      else setting = (failing + passing) / 2;
-    end
-    if (passing != failing + 1) return;
-    release_setting = passing + 1;
-    write_register(32'h0600_2FF0, 32'(release_setting));
-
-    // output start from a few frames after the release, upwards until the start check passes,
-    // then down to its earliest frame
-    failing = -1;
-    passing = 4096;
-    setting = release_setting * 2 / 3 + 8;
-    for (int attempt = 0; attempt < 12 && passing != failing + 1; attempt++) begin
-      output_start_setting = setting < 258 ? 258 : setting;
-      write_register(32'h0600_1FF2, 32'(output_start_setting));
-      resync(k);
-      wait_until(crossing_time(k + 2 + output_start_setting / 2 + 4));
-      read_register(32'h0600_1201, value);
-      if (value[8]) failing = output_start_setting > failing ? output_start_setting : failing;
-      else if (output_start_setting < passing) passing = output_start_setting;
-      if (passing == 4096) setting = output_start_setting + 4;
-      else if (failing < 0) setting = output_start_setting - 1;
-      else setting = (failing + passing) / 2;
-    end
-    output_start_setting = passing;
-    write_register(32'h0600_1FF2, 32'(output_start_setting));
-    ok = passing == failing + 1;
+    for (int lane = 0; lane < LANES; lane++) fifo[lane] = ok ? read_data[lane] : '0;
+    fifo_occupancy(fifo, occupancy, latest_lane);
   endtask
 
   //--------------------------------------------------------------------------------------------
@@ -1353,20 +787,18 @@ module tb_top_eth;
     gap = 3 + longint'(-$ln(draw) * (L1A_MEAN - 3.0));
     wait_crossings(gap - 1);
     if (!l1a_enable) continue;
-    k = next_command_crossing();
-    wait_until(crossing_time(k) - CROSSING / 2);
+    command_start(k);
     fc_l1a = 1'b1;
     l1a_crossings.push_back(k);
-    wait_until(crossing_time(k) + CROSSING / 2);
+    command_end(k);
     fc_l1a = 1'b0;
   end
 
   task automatic fast_command_ec0;
     longint k;
-    k = next_command_crossing();
-    wait_until(crossing_time(k) - CROSSING / 2);
+    command_start(k);
     fc_ec0 = 1'b1;
-    wait_until(crossing_time(k) + CROSSING / 2);
+    command_end(k);
     fc_ec0 = 1'b0;
   endtask
 
@@ -1451,22 +883,13 @@ module tb_top_eth;
   //--------------------------------------------------------------------------------------------
   // checks
 
-  string mode, stream_path;
-  int    seed, traffic, readout_crossings, l1a_latency;
+  int readout_crossings, l1a_latency;
   int    traffic_run_number = -1;
   longint reference_latency = -1;
 
   task automatic start_up;
     int arp_before;
-    if (!$value$plusargs("tables=%s", tables_dir)) $fatal(1, "+tables=DIR is required");
-    if (!$value$plusargs("model_tables=%s", model_tables_dir)) model_tables_dir = tables_dir;
-    if (!$value$plusargs("stream=%s", stream_path)) $fatal(1, "+stream=FILE is required");
-    if (!$value$plusargs("stream_crossings=%d", stream_crossings)) $fatal(1, "+stream_crossings=N is required");
-    if (stream_crossings < 1 || stream_crossings > MAX_STREAM) $fatal(1, "stream of %0d crossings", stream_crossings);
-    $readmemh(stream_path, stream, 0, stream_crossings * LANES - 1);
-    if (!$value$plusargs("mode=%s", mode)) mode = "short";
-    if (!$value$plusargs("seed=%d", seed)) seed = 1;
-    if (!$value$plusargs("traffic=%d", traffic)) traffic = 300;
+    open_scenario(300);
     if (!$value$plusargs("readout_crossings=%d", readout_crossings)) readout_crossings = 8000;
     if (!$value$plusargs("random_blocks=%d", random_blocks)) random_blocks = 2;
     if (!$value$plusargs("ethernet_local=%d", ethernet_local)) ethernet_local = 0;
@@ -1475,11 +898,9 @@ module tb_top_eth;
     plant_table_error = $test$plusargs("plant_table_error");
     readback = $test$plusargs("readback");
     if (!$value$plusargs("l1a_latency=%d", l1a_latency)) l1a_latency = 40;
-    void'($urandom(seed));
-    if (model_open(model_tables_dir) != 0) $fatal(1, "no model");
 
     for (int lane = 0; lane < LANES; lane++)
-      lane_delay[lane] = ((lane * 7) % LANES) * (MAX_SKEW / (LANES - 1)) + int'($urandom % BIT);
+      lane_delay[lane] = lane_skew(lane);
 
     #1000;
     read_models();
@@ -1528,7 +949,7 @@ module tb_top_eth;
     longint      k;
     bit          ok;
     run_result_t result;
-    commission(ok);
+    commission("commissioning", ok);
     check(ok, "commissioning over Ethernet", $sformatf("release %0d, output start %0d", release_setting,
                                                         output_start_setting));
     traffic_run(traffic, k);
@@ -1792,7 +1213,7 @@ module tb_top_eth;
   task automatic clock_checks;
     logic [31:0] loss_before, status, rerun_before;
     bit          ok, right, settled;
-    longint      stop_time, k;
+    longint      stop_time;
     int          attempts, relock_run;
     string       detail;
     run_result_t result;
@@ -1853,9 +1274,7 @@ module tb_top_eth;
     bx_running = 1'b1;
     wait (led[3]);
     wait_crossings(40);
-    next_bc0 = next_command_crossing() + 4;
-    next_bc0 = next_bc0 + ((bc0_crossing - next_bc0) % 4 + 4) % 4;
-    wait_until(crossing_time(next_bc0 + 2));
+    resume_bc0();
     listening = 1'b1;
 
     new_request();
@@ -1870,22 +1289,12 @@ module tb_top_eth;
     attempts = 0;
     while (!settled && attempts < 5) begin
       logic [31:0] left_before, right_before, left_after, right_after;
-      read_register(MGMT_SLIP_LEFT, left_before);
-      read_register(MGMT_SLIP_RIGHT, right_before);
-      traffic_run(200, k);
-      relock_run = runs.size() - 1;
-      drain();
+      restart_run(200, relock_run, settled, left_before, right_before, left_after, right_after);
       attempts++;
-      read_register(MGMT_SLIP_LEFT, left_after);
-      read_register(MGMT_SLIP_RIGHT, right_after);
-      settled = left_after == left_before && right_after == right_before;
       if (!settled) begin
         $display("resync %0d after the restart: bit-slip mismatches left %0d to %0d, right %0d to %0d", attempts,
                  left_before, left_after, right_before, right_after);
-        do begin
-          wait_crossings(40);
-          read_register(MGMT_STATUS, status);
-        end while (status[14:13] != 2'd3 || status[16:15] != 2'd3);
+        wait_sides_running();
       end
     end
     check(attempts == 1, "2 lanes train as at the first lock after the restart",
@@ -1921,15 +1330,4 @@ module tb_top_eth;
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
   end
-
-  // time-out
-  initial begin
-    longint limit;
-    if (!$value$plusargs("time_limit_us=%d", limit)) limit = 3000;
-    #(limit * 1000000);
-    $display("FAIL time-out: no result after %0d us", limit);
-    $display("%0d passed, %0d failed", passed, failed + 1);
-    $finish;
-  end
-
 endmodule

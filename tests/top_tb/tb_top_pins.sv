@@ -3,123 +3,17 @@
 module tb_top_pins;
   import tf_pkg::*;
 
-  // The simulated crossing is 24.948 ns so that every clock is a whole number of picoseconds.
-  localparam int CROSSING = 24948;
-  localparam int FIRST_EDGE = CROSSING / 2;
-  localparam int BIT = CROSSING / 14;
+  `include "board_timing.svh"
+
   localparam int CORE = CROSSING / 3;
-  localparam int SENDER_LATENCY = 2;
-  localparam int MAX_SKEW = 270000;
-  localparam int JITTER = 60;
-  localparam int LIMIT_CROSSINGS = 9;    // the specification's fixed latency
-  localparam int BOARD_NUMBER = 9;
-  localparam int ORBIT = 3564;
-  localparam int MAX_STREAM = 40000;     // crossings
-  localparam int MISMATCH_PRINTS = 30;
 
-  // results
-  int passed = 0, failed = 0;
+  // PHY receive clock, with nothing received
+  logic       rgmii_rxc = 1'b0, rgmii_rx_ctl = 1'b0;
+  logic [3:0] rgmii_rxd = 4'd0;
 
-  task automatic check(input bit condition, input string name, input string detail);
-    if (condition) begin
-      passed++;
-      $display("PASS %s: %s", name, detail);
-    end else begin
-      failed++;
-      $display("FAIL %s: %s", name, detail);
-    end
-  endtask
-
-  function automatic string ns(input longint picoseconds);
-    return $sformatf("%0.3f ns", real'(picoseconds) / 1000.0);
-  endfunction
-
-  function automatic string crossings(input longint picoseconds);
-    return $sformatf("%0.3f crossings", real'(picoseconds) / CROSSING);
-  endfunction
-
-  // clocks; the crossing clock keeps its grid when it stops and returns
-  logic bx_clk_p = 1'b0, osc_25m = 1'b0, rgmii_rxc = 1'b0;
-  bit   bx_running = 1'b1;
-
-  initial begin
-    longint half;
-    half = 0;
-    forever begin
-      #(CROSSING / 2);
-      half++;
-      bx_clk_p = bx_running && half[0];
-    end
-  end
-
-  // free-running oscillator, 50 ppm slow, and the PHY receive clock
-  always #20001 osc_25m = !osc_25m;
   always #4000 rgmii_rxc = !rgmii_rxc;
 
-  function automatic longint crossing_time(input longint k);
-    return longint'(FIRST_EDGE) + k * CROSSING;
-  endfunction
-
-  // index of the latest crossing edge at or before now
-  function automatic longint crossing_now();
-    return ($time - FIRST_EDGE) / CROSSING;
-  endfunction
-
-  task automatic wait_until(input longint moment);
-    if (moment > $time) #(moment - $time);
-  endtask
-
-  task automatic wait_crossings(input longint count);
-    wait_until(crossing_time(crossing_now() + count));
-  endtask
-
-  // fast commands, held for the crossing whose edge takes them, from half a crossing before
-  logic fc_bc0 = 1'b0, fc_resync = 1'b0, fc_l1a = 1'b0, fc_ec0 = 1'b0;
-
-  function automatic longint next_command_crossing();
-    longint k;
-    k = crossing_now() + 1;
-    if (crossing_time(k) - CROSSING / 2 <= $time) k++;
-    return k;
-  endfunction
-
-  // design under test and the board
-  logic [LANES-1:0]     lane_pad;
-  logic [OUT_LANES-1:0] out_lane_p;
-  logic [18:0] me1_sram_addr, me2_sram_addr, me3_sram_addr;
-  wire  [17:0] me1_sram_data, me2_sram_data, me3_sram_data;
-  logic        me1_sram_clk, me2_sram_clk, me3_sram_clk;
-  logic        me1_sram_we_n, me2_sram_we_n, me3_sram_we_n;
-  logic        rgmii_txc, rgmii_tx_ctl, phy_mdc, phy_reset_n, fc_busy;
-  logic [3:0]  rgmii_txd, led;
-  wire         phy_mdio;
-
-  tf_top dut (
-    .bx_clk_p, .osc_25m, .rgmii_rxc,
-    .csc_lane_p(lane_pad[CSC_LANES-1:0]), .dt_lane_p(lane_pad[LANES-1:CSC_LANES]), .out_lane_p,
-    .me1_sram_addr, .me1_sram_data, .me1_sram_clk, .me1_sram_we_n,
-    .me2_sram_addr, .me2_sram_data, .me2_sram_clk, .me2_sram_we_n,
-    .me3_sram_addr, .me3_sram_data, .me3_sram_clk, .me3_sram_we_n,
-    .rgmii_rx_ctl(1'b0), .rgmii_rxd(4'd0), .rgmii_txc, .rgmii_tx_ctl, .rgmii_txd,
-    .phy_mdc, .phy_mdio, .phy_reset_n,
-    .fc_bc0, .fc_resync, .fc_l1a, .fc_ec0, .fc_busy,
-    .led
-  );
-
-  // The controller waits for 1 ms of stable locks. Once a count has started, the testbench
-  // moves it on to its last 10 us, because Verilator takes no defparam below the top level.
-  localparam int STABLE_SKIP = 25000 - 250;
-
-  always @(negedge osc_25m) begin
-    if (dut.reset_control.core_stable == 2) dut.reset_control.core_stable = STABLE_SKIP;
-    if (dut.reset_control.left_stable == 2) dut.reset_control.left_stable = STABLE_SKIP;
-    if (dut.reset_control.right_stable == 2) dut.reset_control.right_stable = STABLE_SKIP;
-    if (dut.reset_control.eth_stable == 2) dut.reset_control.eth_stable = STABLE_SKIP;
-  end
-
-  sram_part me1 (.pin_clk(me1_sram_clk), .pin_addr(me1_sram_addr), .pin_we_n(me1_sram_we_n), .pin_data(me1_sram_data));
-  sram_part me2 (.pin_clk(me2_sram_clk), .pin_addr(me2_sram_addr), .pin_we_n(me2_sram_we_n), .pin_data(me2_sram_data));
-  sram_part me3 (.pin_clk(me3_sram_clk), .pin_addr(me3_sram_addr), .pin_we_n(me3_sram_we_n), .pin_data(me3_sram_data));
+  `include "board_lanes.svh"
 
   // Register accesses enter the register bridge at the Ethernet engine's request port, which
   // the testbench drives in place of the engine. The Ethernet port has its own testbench.
@@ -167,24 +61,7 @@ module tb_top_pins;
     end
   endtask
 
-  // lane register addresses (doc/lanes.rst, Registers)
-  function automatic logic [31:0] lane_address(input int domain, input int unit, input int register);
-    return 32'h0600_0000 + 32'(domain) * 32'h1000 + 32'(unit) * 32'h10 + 32'(register);
-  endfunction
-
-  function automatic int lane_domain(input int lane);
-    return lane < CSC_LANES ? 0 : 1;
-  endfunction
-
-  // management registers (doc/resets.rst, Management registers)
-  localparam logic [31:0] MGMT_STATUS = 32'h1000_0000;
-  localparam logic [31:0] MGMT_SLIP_CHECK = 32'h1000_0003;
-  localparam logic [31:0] MGMT_SLIP_LEFT = 32'h1000_0014;
-  localparam logic [31:0] MGMT_SLIP_RIGHT = 32'h1000_0015;
-  localparam logic [31:0] MGMT_LOSS_CROSSING = 32'h1000_0010;
-
   // tables: block RAM and SRAM contents by backdoor, settings over the bridge
-  string tables_dir, model_tables_dir;
 
   for (genvar station = 0; station < 3; station++) begin : local_tables
     task automatic load(input string directory);
@@ -253,154 +130,18 @@ module tb_top_pins;
 
   // core registers of the specification's DT conversion and lane errors, from registers.hex
   task automatic load_registers;
-    int          file, found;
-    string       name;
-    logic [31:0] value;
-    logic [31:0] dt_eta [2], dt_coarse [2];
-    file = $fopen({tables_dir, "/registers.hex"}, "r");
-    if (file == 0) $fatal(1, "cannot read %s/registers.hex", tables_dir);
-    while (!$feof(file)) begin
-      found = $fscanf(file, "%s %h\n", name, value);
-      if (found != 2) continue;
-      case (name)
-        "dt_phi_scale_0":  write_register(32'h10, value);
-        "dt_phi_scale_1":  write_register(32'h11, value);
-        "dt_phi_offset_0": write_register(32'h12, value);
-        "dt_phi_offset_1": write_register(32'h13, value);
-        "dt_bend_scale_0": write_register(32'h14, value);
-        "dt_bend_scale_1": write_register(32'h15, value);
-        "dt_eta_0":        dt_eta[0] = value;
-        "dt_eta_1":        dt_eta[1] = value;
-        "dt_coarse_eta_0": dt_coarse[0] = value;
-        "dt_coarse_eta_1": dt_coarse[1] = value;
-        "lane_enable":     write_register(32'h02, value);
-        "bxn_offset":      write_register(32'h03, value);
-        default:           $fatal(1, "registers.hex: unknown name %s", name);
-      endcase
-    end
-    $fclose(file);
-    write_register(32'h16, {dt_coarse[0][1:0], dt_eta[0][5:0]});
-    write_register(32'h17, {dt_coarse[1][1:0], dt_eta[1][5:0]});
+    read_registers_file();
+    for (int index = 0; index < 8; index++) write_register(32'h10 + 32'(index), register_model[index]);
+    write_register(32'h02, lane_enable_model);
+    write_register(32'h03, bxn_offset_model);
   endtask
 
-  // stream of lane words from tfmodel events, {frame 1, frame 2} of 26 lanes per crossing
-  logic [13:0] stream [MAX_STREAM * LANES];
-  int          stream_crossings = 0;
-
-  function automatic logic [13:0] stream_word(input int lane, input longint index);
-    return stream[int'(index % stream_crossings) * LANES + lane];
-  endfunction
-
-  // A run is what the senders do after one RESYNC: idle, the link ID, then stream data.
-  typedef struct {
-    longint resync_crossing;   // crossing whose edge took the RESYNC
-    longint first_idle;        // first idle crossing of every sender
-    longint base;              // stream crossing of the first data crossing
-    int     release_used;
-    int     latest_delay;
-    int     wrong_lane;
-    bit     scored;
-  } run_t;
-
-  run_t runs [$];
-
-  typedef struct {
-    int     lane;
-    logic   level;
-    longint first;             // crossings of the lane held at the level
-    longint last;
-  } stuck_t;
-
-  stuck_t stuck [$];
-
-  function automatic logic [11:0] link_id(input int lane);
-    return {6'(1 + lane / 3), 6'(lane)};
-  endfunction
-
-  function automatic logic [13:0] lane_frames(input logic [11:0] word);
-    return {word[11:6], ~^word[11:6], word[5:0], ^word[5:0]};
-  endfunction
-
-  function automatic logic [13:0] sender_word(input int lane, input longint k);
-    int          current;
-    logic [13:0] word;
-    current = -1;
-    foreach (runs[index]) if (runs[index].first_idle <= k) current = index;
-    if (current < 0) return stream_word(lane, k);
-    if (k < runs[current].first_idle + 128) return {IDLE_FRAME1, IDLE_FRAME2};
-    if (k == runs[current].first_idle + 128) begin
-      if (lane == runs[current].wrong_lane) return lane_frames(link_id(lane) - 12'd1);
-      return lane_frames(link_id(lane));
-    end
-    word = stream_word(lane, runs[current].base + k - runs[current].first_idle - 129);
-    foreach (stuck[index])
-      if (stuck[index].lane == lane && k >= stuck[index].first && k <= stuck[index].last)
-        word = {14{stuck[index].level}};
-    return word;
-  endfunction
-
-  // senders
-  int          lane_delay [LANES];
-  logic [13:0] lane_word [LANES];
-  int          lane_index [LANES];
-
-  for (genvar lane = 0; lane < LANES; lane++) begin : sender
-    lane_sender #(.CROSSING_PS(CROSSING), .FIRST_EDGE_PS(FIRST_EDGE), .JITTER_PS(JITTER)) cable (
-      .delay_ps(lane_delay[lane]), .word(lane_word[lane]), .index(lane_index[lane]), .pad(lane_pad[lane])
-    );
-  end
-
-  // One process for all lanes, and a loop bound that is a variable, so that the function is
-  // compiled once and not for every lane.
-  int lane_index_seen [LANES] = '{default: -1};
-  int lane_count = LANES;
-
-  always @(lane_index) begin
-    for (int lane = 0; lane < lane_count; lane++) begin
-      if (lane_index[lane] != lane_index_seen[lane]) begin
-        lane_index_seen[lane] = lane_index[lane];
-        lane_word[lane] = sender_word(lane, longint'(lane_index[lane]));
-      end
-    end
-  end
-
-  function automatic int latest_delay();
-    int latest;
-    latest = 0;
-    foreach (lane_delay[lane]) if (lane_delay[lane] > latest) latest = lane_delay[lane];
-    return latest;
-  endfunction
-
-  // Skews spread over 0 to 270 ns in lane order 0, 7, 14, ..., each with a random bit phase.
   // The common offset moves every cable alike, and so the latest lane's arrival phase.
   int skew [LANES];
 
   task automatic set_delays(input int common_offset);
     foreach (lane_delay[lane]) lane_delay[lane] = skew[lane] + common_offset;
   endtask
-
-  // BC0 every orbit, on a grid that a relock moves by a multiple of four crossings
-  longint bc0_crossing = -1, next_bc0 = -1;
-
-  // led[3] comes on when the controller releases the crossing reset, and the domain leaves it
-  // 18 crossings later (two synchronizer flops and 16 cycles), so the first BC0 waits longer.
-  initial begin
-    wait (led[3]);
-    wait_crossings(40);
-    next_bc0 = next_command_crossing();
-    forever begin
-      longint k;
-      k = next_command_crossing();
-      wait_until(crossing_time(k) - CROSSING / 2);
-      if (k == next_bc0) begin
-        fc_bc0 = 1'b1;
-        if (bc0_crossing < 0 || (k - bc0_crossing) % ORBIT != 0) bc0_crossing = k;
-        next_bc0 = k + ORBIT;
-        wait_until(crossing_time(k) + CROSSING / 2);
-        fc_bc0 = 1'b0;
-      end
-    end
-  end
 
   // An L1A now and then keeps the readout busy beside the trigger path.
   bit l1a_enable = 1'b0;
@@ -409,10 +150,9 @@ module tb_top_pins;
     wait_crossings(37);
     if (l1a_enable) begin
       longint k;
-      k = next_command_crossing();
-      wait_until(crossing_time(k) - CROSSING / 2);
+      command_start(k);
       fc_l1a = 1'b1;
-      wait_until(crossing_time(k) + CROSSING / 2);
+      command_end(k);
       fc_l1a = 1'b0;
     end
   end
@@ -423,44 +163,10 @@ module tb_top_pins;
   always @(negedge fc_busy) if (busy_fall < 0) busy_fall = $time;
   always @(negedge dut.bx_rst) if (crossing_release < 0) crossing_release = $time;
 
-  // settings as written, and RESYNC
-  int release_setting = 432, output_start_setting = 320;
-  int restarts = 0;
-  int wrong_lane_next = -1;
-  bit score_next = 1'b0;
-
-  // RESYNC held for count crossings gives count resyncs in a row
-  task automatic resync(output longint k, input int count = 1);
-    k = next_command_crossing();
-    wait_until(crossing_time(k) - CROSSING / 2);
-    for (int repeat_index = 0; repeat_index < count; repeat_index++) begin
-      run_t run;
-      run.resync_crossing = k + repeat_index;
-      run.first_idle      = run.resync_crossing + SENDER_LATENCY;
-      run.base            = 0;
-      if (runs.size() > 0) begin
-        longint sent;
-        sent = run.first_idle - (runs[runs.size() - 1].first_idle + 129);
-        run.base = runs[runs.size() - 1].base + (sent > 0 ? sent : 0);
-      end
-      run.release_used = release_setting < 5 ? 5 : release_setting;
-      run.latest_delay = latest_delay();
-      run.wrong_lane   = wrong_lane_next;
-      run.scored       = score_next;
-      runs.push_back(run);
-    end
-    restarts++;
-    clear_training();
-    $display("RESYNC in crossing %0d%s at %s, release %0d, output start %0d", k,
-             count > 1 ? $sformatf(" and %0d more", count - 1) : "", ns($time), release_setting, output_start_setting);
-    fc_resync = 1'b1;
-    wait_until(crossing_time(k + count - 1) + CROSSING / 2);
-    fc_resync = 1'b0;
-    k = k + count - 1;
-  endtask
-
   // training watch: when each receiver first waits for the link ID after the latest resync
   longint ready_time [LANES];
+
+  always @(resync_taken) clear_training();
 
   task automatic clear_training;
     foreach (ready_time[lane]) ready_time[lane] = 0;
@@ -520,301 +226,7 @@ module tb_top_pins;
     end
   endtask
 
-  // output lanes
-  logic        listening = 1'b1;
-  int          out_words [OUT_LANES], out_id_words [OUT_LANES], out_unexpected [OUT_LANES];
-  int          out_off_grid [OUT_LANES];
-  logic [11:0] out_word_data [OUT_LANES], out_id [OUT_LANES];
-  logic        out_parity_ok [OUT_LANES];
-  longint      out_start [OUT_LANES];
-
-  typedef struct {
-    int          run;
-    int          index;
-    logic [11:0] data;
-    logic        parity_ok;
-    longint      start;
-  } out_entry_t;
-
-  // Each lane keeps its words in a ring of its own, because an array of queues indexed by a
-  // variable pops zeros in Verilator 5.046.
-  localparam int RING = 64;
-  out_entry_t out_ring [OUT_LANES][RING];
-  int         ring_in [OUT_LANES], ring_out [OUT_LANES];
-  int         lane_run [OUT_LANES], lane_next [OUT_LANES];
-  int         id_errors = 0, step_errors = 0, parity_errors = 0, run_end_words = 0;
-
-  for (genvar lane = 0; lane < OUT_LANES; lane++) begin : receiver
-    output_receiver #(.CROSSING_PS(CROSSING)) far_end (
-      .pad(out_lane_p[lane]), .restarts, .listening, .words(out_words[lane]), .word(out_word_data[lane]),
-      .word_parity_ok(out_parity_ok[lane]), .word_start(out_start[lane]), .id_words(out_id_words[lane]),
-      .received_id(out_id[lane]), .unexpected(out_unexpected[lane]), .off_grid(out_off_grid[lane])
-    );
-  end
-
-  int out_id_seen [OUT_LANES], out_words_seen [OUT_LANES];
-
-  always @(out_id_words) begin
-    for (int lane = 0; lane < OUT_LANES; lane++) begin
-      if (out_id_words[lane] != out_id_seen[lane]) begin
-        out_id_seen[lane] = out_id_words[lane];
-        lane_run[lane] = runs.size() - 1;
-        lane_next[lane] = 0;
-        if (out_id[lane] != {6'(BOARD_NUMBER), 6'(lane)}) begin
-          id_errors++;
-          $display("output lane %0d link ID %h", lane, out_id[lane]);
-        end
-      end
-    end
-  end
-
-  always @(out_words) begin
-    for (int lane = 0; lane < OUT_LANES; lane++) begin
-      if (out_words[lane] != out_words_seen[lane]) begin
-        out_entry_t entry;
-        out_words_seen[lane] = out_words[lane];
-        entry.run = lane_run[lane];
-        entry.index = lane_next[lane];
-        entry.data = out_word_data[lane];
-        entry.parity_ok = out_parity_ok[lane];
-        entry.start = out_start[lane];
-        out_ring[lane][ring_in[lane] % RING] = entry;
-        ring_in[lane]++;
-        lane_next[lane]++;
-      end
-    end
-    assemble();
-  end
-
-  // Word i of a run's output is data crossing i of that run.
-  task automatic assemble;
-    out_entry_t  entry [OUT_LANES];
-    logic [59:0] word;
-    bit          ready;
-    int          newest;
-    ready = 1'b1;
-    for (int lane = 0; lane < OUT_LANES; lane++) if (ring_in[lane] == ring_out[lane]) ready = 1'b0;
-    if (!ready) return;
-    for (int lane = 0; lane < OUT_LANES; lane++) entry[lane] = out_ring[lane][ring_out[lane] % RING];
-
-    // Each lane finds the end of a run on its own, so a lane may end one with a word more,
-    // made of the last data and the returning idle. Such a word is dropped.
-    newest = entry[0].run;
-    for (int lane = 1; lane < OUT_LANES; lane++) if (entry[lane].run > newest) newest = entry[lane].run;
-    for (int lane = 0; lane < OUT_LANES; lane++) begin
-      if (entry[lane].run != newest) begin
-        ring_out[lane]++;
-        run_end_words++;
-        ready = 1'b0;
-      end
-    end
-    if (!ready) begin
-      assemble();
-      return;
-    end
-
-    for (int lane = 0; lane < OUT_LANES; lane++) begin
-      ring_out[lane]++;
-      word[59 - 6 * lane -: 6] = entry[lane].data[11:6];
-      word[29 - 6 * lane -: 6] = entry[lane].data[5:0];
-      if (!entry[lane].parity_ok && runs[entry[0].run].scored) parity_errors++;
-      if (entry[lane].index != entry[0].index || entry[lane].start != entry[0].start) begin
-        step_errors++;
-        if (step_errors < 10)
-          $display("output lanes out of step: lane %0d run %0d word %0d at %0d ps, lane 0 run %0d word %0d at %0d ps",
-                   lane, entry[lane].run, entry[lane].index, entry[lane].start, entry[0].run, entry[0].index,
-                   entry[0].start);
-      end
-    end
-    score(entry[0].run, entry[0].index, word, entry[0].start);
-  endtask
-
-  // scoreboard
-  import "DPI-C" function int scoreboard_open(input string tables);
-  import "DPI-C" function void scoreboard_reset();
-  import "DPI-C" function longint scoreboard_step(input byte unsigned frame1[], input byte unsigned frame2[],
-                                                  input int lane_up, input int bx);
-
-  typedef struct {
-    int     words;
-    int     mismatches;
-    int     error_words;
-    int     offset;            // output words ahead of the run's first data crossing
-    longint latency_first;
-    longint latency_min;
-    longint latency_max;
-    longint position;          // first data word's start within its crossing, ps
-  } run_result_t;
-
-  localparam int ALIGN_WORDS = 32;
-  localparam int MAX_OFFSET = 12;
-
-  run_result_t results [int];
-  logic [59:0] expected_words [MAX_STREAM];
-  logic [59:0] early_words [ALIGN_WORDS];
-  longint      early_starts [ALIGN_WORDS];
-  int          score_run = -1, score_words = 0, model_next = 0;
-  logic [LANES-1:0] model_down;
-  int          mismatches = 0, compared = 0;
-
-  // BX number of the crossing whose frame 1 is released in the cycle of RELEASE plus 3 i: the
-  // release counts core cycles from the resync strobe, six core cycles after the RESYNC edge,
-  // and the core holds the BX number of the crossing two crossings back (doc/resets.rst)
-  function automatic int expected_bx(input run_t run, input int index);
-    longint number;
-    number = run.resync_crossing + run.release_used / 3 + index - bc0_crossing;
-    return int'(((number % ORBIT) + ORBIT) % ORBIT);
-  endfunction
-
-  // the model's word for data crossing i of the run being scored, the model stepped in order
-  task automatic expected_word(input int index, output logic [59:0] word);
-    run_t run;
-    run = runs[score_run];
-    while (model_next <= index) begin
-      byte unsigned     frame1 [LANES], frame2 [LANES];
-      logic [LANES-1:0] up;
-      longint           k;
-
-      // a lane that brings a crossing without a transition is down until the next resync
-      k = run.first_idle + 129 + model_next;
-      up = ~model_down;
-      for (int lane = 0; lane < lane_count; lane++) begin
-        logic [13:0] sent;
-        sent = sender_word(lane, k);
-        frame1[lane] = 8'(sent[13:7]);
-        frame2[lane] = 8'(sent[6:0]);
-        if (sent == '0 || sent == '1) model_down[lane] = 1'b1;
-      end
-      expected_words[model_next] = 60'(scoreboard_step(frame1, frame2, int'(up), expected_bx(run, model_next)));
-      model_next++;
-    end
-    word = expected_words[index];
-  endtask
-
-  task automatic start_scoring(input int run_number);
-    finish_alignment();
-    score_run = run_number;
-    score_words = 0;
-    model_next = 0;
-    model_down = '0;
-    if (runs[run_number].wrong_lane >= 0) model_down[runs[run_number].wrong_lane] = 1'b1;
-    scoreboard_reset();
-    results[run_number] = '{words: 0, mismatches: 0, error_words: 0, offset: -1, latency_first: 0,
-                            latency_min: 0, latency_max: 0, position: 0};
-  endtask
-
-  // Output word j of a run. The interface puts data crossing 0 right after the link ID, and
-  // the first words decide where the data really starts, so that the rest is still compared.
-  task automatic score(input int run_number, input int index, input logic [59:0] word, input longint start);
-    if (!runs[run_number].scored) return;
-    if (run_number != score_run) start_scoring(run_number);
-    if (index != score_words) begin
-      mismatches++;
-      $display("MISMATCH run %0d: output word %0d where word %0d was due", run_number, index, score_words);
-    end
-    score_words = index + 1;
-    if (results[run_number].offset >= 0) begin
-      compare(index, word, start);
-    end else begin
-      early_words[index % ALIGN_WORDS] = word;
-      early_starts[index % ALIGN_WORDS] = start;
-      if (score_words == ALIGN_WORDS) finish_alignment();
-    end
-  endtask
-
-  task automatic finish_alignment;
-    run_result_t result;
-    int          best, best_matches, words;
-    logic [59:0] expected;
-    if (score_run < 0 || results[score_run].offset >= 0) return;
-    words = score_words < ALIGN_WORDS ? score_words : ALIGN_WORDS;
-    best = 0;
-    best_matches = -1;
-    for (int offset = 0; offset <= MAX_OFFSET && offset < words; offset++) begin
-      int agree;
-      agree = 0;
-      for (int index = offset; index < words; index++) begin
-        expected_word(index - offset, expected);
-        if (early_words[index] == expected) agree++;
-      end
-      if (agree > best_matches) begin
-        best = offset;
-        best_matches = agree;
-      end
-    end
-    if (2 * best_matches < words - best) begin
-      best = 0;
-      frames_swapped();
-    end
-    result = results[score_run];
-    result.offset = best;
-    results[score_run] = result;
-    if (best != 0)
-      $display("run %0d: data crossing 0 is output word %0d after the link ID, not word 0", score_run, best);
-    for (int index = best; index < words; index++) compare(index, early_words[index], early_starts[index]);
-  endtask
-
-  // A run that matches nowhere is tried once more with frame 2 of each word taken as frame 1
-  // of the next, to name the fault when the lanes send the frames in the wrong order.
-  task automatic frames_swapped;
-    int          words, best, best_matches;
-    logic [59:0] expected, shifted;
-    words = score_words < ALIGN_WORDS ? score_words : ALIGN_WORDS;
-    best_matches = 0;
-    best = 0;
-    for (int offset = 0; offset <= MAX_OFFSET && offset < words - 1; offset++) begin
-      int agree;
-      agree = 0;
-      for (int index = offset; index < words - 1; index++) begin
-        expected_word(index - offset, expected);
-        shifted = {early_words[index][29:0], early_words[index + 1][59:30]};
-        if (shifted == expected) agree++;
-      end
-      if (agree > best_matches) begin
-        best = offset;
-        best_matches = agree;
-      end
-    end
-    if (2 * best_matches >= words - 1 - best)
-      $display("run %0d: the output frames are in the wrong order, frame 2 of each crossing goes out as frame 1 of a word (%0d of %0d words agree so)",
-               score_run, best_matches, words - 1 - best);
-  endtask
-
-  task automatic compare(input int index, input logic [59:0] word, input longint start);
-    run_t        run;
-    run_result_t result;
-    logic [59:0] expected;
-    longint      k, latency;
-    int          data_crossing;
-
-    run = runs[score_run];
-    result = results[score_run];
-    data_crossing = index - result.offset;
-    expected_word(data_crossing, expected);
-    k = run.first_idle + 129 + data_crossing;
-    compared++;
-    result.words++;
-    if (word[33]) result.error_words++;
-    if (word != expected) begin
-      mismatches++;
-      result.mismatches++;
-      if (mismatches <= MISMATCH_PRINTS)
-        $display("MISMATCH crossing %0d (run %0d, data crossing %0d, stream crossing %0d): got %015h, expected %015h",
-                 k, score_run, data_crossing, run.base + data_crossing, word, expected);
-    end
-
-    // latency at the pins from the latest lane's word of crossing k
-    latency = start - (crossing_time(k) + run.latest_delay);
-    if (result.words == 1) begin
-      result.latency_first = latency;
-      result.latency_min = latency;
-      result.latency_max = latency;
-      result.position = (start - FIRST_EDGE) % CROSSING;
-    end
-    if (latency < result.latency_min) result.latency_min = latency;
-    if (latency > result.latency_max) result.latency_max = latency;
-    results[score_run] = result;
-  endtask
+  `include "board_scoring.svh"
 
   // host reads of the lane state
   task automatic read_lanes(output logic [LANES-1:0][31:0] status, output logic [LANES-1:0][31:0] fifo);
@@ -824,107 +236,10 @@ module tb_top_pins;
     end
   endtask
 
-  // RESYNC, then wait for the check of the ID crossing at RELEASE - 1 and a few crossings more
-  task automatic resync_and_release(output longint k);
-    resync(k);
-    wait_until(crossing_time(k + 2 + (release_setting + 6) / 3 + 4));
-  endtask
-
-  // Occupancy of the latest lane at the check, or -1 when a lane was not ready
   task automatic latest_occupancy(output int occupancy, output int latest_lane);
-    logic [31:0] value;
-    bit          ready;
-    occupancy = 99;
-    latest_lane = -1;
-    ready = 1'b1;
-    for (int lane = 0; lane < LANES; lane++) begin
-      read_register(lane_address(2, lane, 0), value);
-      if (!value[16] || value[17]) ready = 1'b0;
-      if (int'(value[5:0]) < occupancy) begin
-        occupancy = int'(value[5:0]);
-        latest_lane = lane;
-      end
-    end
-    if (!ready) occupancy = -1;
-  endtask
-
-  // Commissioning (doc/lanes.rst, Release and output start settings): RELEASE is the earliest
-  // setting whose check passes plus one core cycle, and OUTPUT_START the earliest frame whose
-  // first word passes the output lanes' start check.
-  int commission_resyncs = 0;
-
-  task automatic commission(input string label, output bit ok);
-    int     failing, passing, occupancy, lane, setting;
-    longint k;
-    logic [31:0] value;
-
-    score_next = 1'b0;
-    failing = -1;
-    passing = 4096;
-    setting = release_setting;
-    ok = 1'b0;
-    for (int attempt = 0; attempt < 14 && passing != failing + 1; attempt++) begin
-      release_setting = setting;
-      write_register(lane_address(2, 255, 0), 32'(setting));
-      resync_and_release(k);
-      commission_resyncs++;
-      latest_occupancy(occupancy, lane);
-      if (occupancy < 0) failing = setting > failing ? setting : failing;
-      else if (setting < passing) passing = setting;
-      if (passing == 4096) setting = setting + 3;
-      else if (failing < 0) setting = setting - ((occupancy * 3 + 1) / 2 > 1 ? (occupancy * 3 + 1) / 2 : 1);
-      else setting = (failing + passing) / 2;
-    end
-    if (passing != failing + 1) begin
-      $display("%s: no release found, fails up to %0d, passes from %0d", label, failing, passing);
-      return;
-    end
-    release_setting = passing + 1;
-    write_register(lane_address(2, 255, 0), 32'(release_setting));
-
-    // Output start from a few frames after the release, where the output FIFO cannot have
-    // wrapped yet, upwards until the start check passes, then down to its earliest frame
-    failing = -1;
-    passing = 4096;
-    setting = release_setting * 2 / 3 + 8;
-    for (int attempt = 0; attempt < 12 && passing != failing + 1; attempt++) begin
-      output_start_setting = setting < 258 ? 258 : setting;
-      write_register(lane_address(1, 255, 2), 32'(output_start_setting));
-      resync(k);
-      commission_resyncs++;
-      wait_until(crossing_time(k + 2 + output_start_setting / 2 + 4));
-      read_register(lane_address(1, 32, 1), value);
-      if (value[8]) failing = output_start_setting > failing ? output_start_setting : failing;
-      else if (output_start_setting < passing) passing = output_start_setting;
-      if (passing == 4096) setting = output_start_setting + 4;
-      else if (failing < 0) setting = output_start_setting - 1;
-      else setting = (failing + passing) / 2;
-    end
-    output_start_setting = passing;
-    write_register(lane_address(1, 255, 2), 32'(output_start_setting));
-    $display("%s: release %0d (output start %0d, latest lane %0d, check passing from release %0d)", label,
-             release_setting, output_start_setting, lane, release_setting - 1);
-    ok = passing == failing + 1;
-  endtask
-
-  // a scored run with traffic
-  task automatic traffic_run(input int data_crossings, output longint k);
-    score_next = 1'b1;
-    resync(k);
-    wait_until(crossing_time(k + SENDER_LATENCY + 129 + data_crossings));
-  endtask
-
-  // The output of a run ends some crossings after its last input crossing.
-  task automatic drain;
-    wait_crossings(3 * LIMIT_CROSSINGS + MAX_SKEW / CROSSING + 4);
-  endtask
-
-  // results of one run, for the checks
-  task automatic result_of(input int run_number, output run_result_t result);
-    if (run_number == score_run) finish_alignment();
-    if (results.exists(run_number)) result = results[run_number];
-    else result = '{words: 0, mismatches: 0, error_words: 0, offset: -1, latency_first: 0, latency_min: 0,
-                    latency_max: 0, position: 0};
+    logic [31:0] fifo [LANES];
+    for (int lane = 0; lane < LANES; lane++) read_register(lane_address(2, lane, 0), fifo[lane]);
+    fifo_occupancy(fifo, occupancy, latest_lane);
   endtask
 
   function automatic string latency_text(input longint latency);
@@ -979,24 +294,13 @@ module tb_top_pins;
   endtask
 
   // scenario
-  string mode, stream_path;
-  int    seed, traffic, sweep_first, sweep_last, relock_edge;
+  int sweep_first, sweep_last, relock_edge;
 
   task automatic start_up;
-    if (!$value$plusargs("tables=%s", tables_dir)) $fatal(1, "+tables=DIR is required");
-    if (!$value$plusargs("model_tables=%s", model_tables_dir)) model_tables_dir = tables_dir;
-    if (!$value$plusargs("stream=%s", stream_path)) $fatal(1, "+stream=FILE is required");
-    if (!$value$plusargs("stream_crossings=%d", stream_crossings)) $fatal(1, "+stream_crossings=N is required");
-    if (stream_crossings < 1 || stream_crossings > MAX_STREAM) $fatal(1, "stream of %0d crossings", stream_crossings);
-    $readmemh(stream_path, stream, 0, stream_crossings * LANES - 1);
-    if (!$value$plusargs("mode=%s", mode)) mode = "short";
-    if (!$value$plusargs("seed=%d", seed)) seed = 1;
-    if (!$value$plusargs("traffic=%d", traffic)) traffic = 400;
-    void'($urandom(seed));
-    if (scoreboard_open(model_tables_dir) != 0) $fatal(1, "no model");
+    open_scenario(400);
 
     for (int lane = 0; lane < LANES; lane++)
-      skew[lane] = ((lane * 7) % LANES) * (MAX_SKEW / (LANES - 1)) + int'($urandom % BIT);
+      skew[lane] = lane_skew(lane);
     if ($test$plusargs("fault_late_lane")) skew[11] += 400000;
     set_delays(0);
     clear_training();
@@ -1221,10 +525,9 @@ module tb_top_pins;
 
   task automatic relock_once(input string label, input int first_run, input logic [10:0] trained_first [LANES],
                              input int wait_before, input longint outage);
-    longint k;
     bit     settled;
     int     relock_run, attempts;
-    logic [31:0] loss_before, loss_after, slip_left, slip_right, slip_lanes, status;
+    logic [31:0] loss_before, loss_after, slip_left, slip_right, slip_lanes;
     run_result_t first, again;
     string  moved, name;
 
@@ -1242,9 +545,7 @@ module tb_top_pins;
     read_register(MGMT_LOSS_CROSSING, loss_after);
     check(loss_after == loss_before + 1, {name, ", loss of the crossing clock counted"},
           $sformatf("%0d losses before, %0d after", loss_before, loss_after));
-    next_bc0 = next_command_crossing() + 4;
-    next_bc0 = next_bc0 + ((bc0_crossing - next_bc0) % 4 + 4) % 4;
-    wait_until(crossing_time(next_bc0 + 2));
+    resume_bc0();
 
     listening = 1'b1;
 
@@ -1255,14 +556,8 @@ module tb_top_pins;
     attempts = 0;
     while (!settled && attempts < 5) begin
       logic [31:0] left_before, right_before;
-      read_register(MGMT_SLIP_LEFT, left_before);
-      read_register(MGMT_SLIP_RIGHT, right_before);
-      traffic_run(80, k);
-      relock_run = runs.size() - 1;
-      drain();
+      restart_run(80, relock_run, settled, left_before, right_before, slip_left, slip_right);
       attempts++;
-      read_register(MGMT_SLIP_LEFT, slip_left);
-      read_register(MGMT_SLIP_RIGHT, slip_right);
       read_register(MGMT_SLIP_CHECK, slip_lanes);
       moved = "";
       for (int lane = 0; lane < LANES; lane++)
@@ -1272,16 +567,10 @@ module tb_top_pins;
                                     training_text(trained_first[lane]))};
       $display("edge %0d, %s, resync %0d after it: slip mismatches left %0d, right %0d, lanes %h;%s", relock_edge,
                label, attempts, slip_left, slip_right, slip_lanes, moved == "" ? " every lane as at the first lock" : moved);
-      settled = slip_left == left_before && slip_right == right_before;
       if (attempts == 1)
         check(settled, {name, ", bit slips as at the first lock"},
               settled ? "every lane trained to its first slip and frame order" : {"lanes trained otherwise:", moved});
-      if (!settled) begin
-        do begin
-          wait_crossings(40);
-          read_register(MGMT_STATUS, status);
-        end while (status[14:13] != 2'd3 || status[16:15] != 2'd3);
-      end
+      if (!settled) wait_sides_running();
     end
 
     result_of(first_run, first);
@@ -1333,16 +622,6 @@ module tb_top_pins;
                       id_errors, off_grid, step_errors, parity_errors));
     end
     $display("%0d passed, %0d failed", passed, failed);
-    $finish;
-  end
-
-  // time-out
-  initial begin
-    longint limit;
-    if (!$value$plusargs("time_limit_us=%d", limit)) limit = 3000;
-    #(limit * 1000000);
-    $display("FAIL time-out: no result after %0d us", limit);
-    $display("%0d passed, %0d failed", passed, failed + 1);
     $finish;
   end
 

@@ -1,15 +1,19 @@
-// The bit-exact model for the Ethernet-port testbench, called over DPI
+// The bit-exact model as the board testbenches' scoreboard, called over DPI
+#include <cstdint>
 #include <cstdio>
 
 #include "svdpi.h"
 #include "tf/model_c.h"
-#include "Vtb_top_eth__Dpi.h"
 
 namespace {
 
 tf_model *model = nullptr;
 
 }  // namespace
+
+// Declared here rather than through a Verilator DPI header, so that every testbench links
+// the same file.
+extern "C" {
 
 int model_open(const char *tables) {
   char message[256];
@@ -30,4 +34,6 @@ long long model_step(const svOpenArrayHandle frame1, const svOpenArrayHandle fra
   }
   return static_cast<long long>(tf_model_step(model, first, second, static_cast<uint32_t>(lane_up),
                                               static_cast<uint32_t>(bx)));
+}
+
 }
