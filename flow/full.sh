@@ -7,11 +7,15 @@ committed_seed=$(cat flow/seed)
 out=$build/pnr
 mkdir -p "$out"
 
+# FLOORPLAN=1 places the CSC stations next to their SRAM banks (flow/floorplan.py)
+floorplan=()
+[ "${FLOORPLAN:-0}" = 1 ] && floorplan=(--pre-place flow/floorplan.py)
+
 for seed in $seeds; do
   ( nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
       --lpf constraints/caiman_tf.lpf \
       --json "$build/synth/tf_top.json" \
-      --placer static --seed "$seed" \
+      --placer static --seed "$seed" "${floorplan[@]}" \
       --write "$out/routed_$seed.json" \
       --report "$out/report_$seed.json" \
       --textcfg "$out/tf_top_$seed.config" \

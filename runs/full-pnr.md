@@ -100,3 +100,94 @@ receive clock, from the receive FIFO's write pointer to the receive MAC's clock 
 (8.4 ns, 6.8 ns routing). Router1 spent its last hour on seed 1 going back and forth over the
 same few dozen wires, so the committed seed again has no routed result from this design.
 The RTL changes that followed address both paths (see the next run).
+
+## Third run: reworked lanes, front, track stage and readout
+
+`make full` ran on commit 29924c6 (the RTL of this landing) with the committed flow, seeds 1
+to 4 side by side, on a machine shared with simulations. Timing is still not closed, but the
+picture changed: the accept path from the matrix into the track stage is gone from the top,
+the core clock rose from 82.5 to between 90.6 and 97.8 MHz, and three new kinds of path now
+lead. Hold is met on every seed, and `flow/full.sh` packed the committed seed's bitstream
+(1.53 MB). `make full` exits 2, because `flow/report.py` finds no seed that meets every clock.
+
+| Seed | Placement | Routing | core_clk | eth_clk | left_frame | right_frame | rgmii_rxc | Hold |
+|---|---|---|---|---|---|---|---|---|
+| 1 (committed) | 559 s | 5,411 s | 90.61 FAIL | 97.93 FAIL | 64.96 FAIL | 76.06 FAIL | 108.10 FAIL | 0 |
+| 2 | 513 s | 5,117 s | 97.81 FAIL | 93.66 FAIL | 63.65 FAIL | 79.21 FAIL | 156.96 | 0 |
+| 3 | 607 s | 5,961 s | 95.17 FAIL | 87.80 FAIL | 62.62 FAIL | 72.25 FAIL | 154.58 | 0 |
+| 4 | 471 s | 4,686 s | 96.26 FAIL | 82.77 FAIL | 62.35 FAIL | 71.10 FAIL | 166.69 | 0 |
+
+Targets: core 120.24 MHz, Ethernet and RGMII receive 125 MHz, frame clocks 80.16 MHz. The
+crossing, gearing and management clocks pass on every seed.
+
+| Resource (seed 1) | Used | Device | Fill |
+|---|---|---|---|
+| logic cells (TRELLIS_COMB) | 60,265 | 83,640 | 72 % |
+| flip-flops | 30,491 | 83,640 | 36 % |
+| block RAM sites (88 DP16KD, 40 PDPW16KD) | 128 | 208 | 61 % |
+| MULT18X18D | 88 | 156 | 56 % |
+| EHXPLLL | 4 | 4 | 100 % |
+| I/O (a differential pair counts once) | 174 | 365 | 47 % |
+
+### Worst paths and their causes
+
+```
+left_frame_clk, seed 1 (posedge -> negedge): 7.70 ns, 1.40 ns logic, 6.30 ns routing
+  from csc_lane_p[15]$tr_io$IOL.RXDATA5
+  to   lanes.lane_io[15].fifo.write_gray_TRELLIS_FF_Q.M
+core_clk, seed 1: 5.52 ns into a falling edge, 0.40 ns logic, 5.12 ns routing
+  from core.front.station[2].port.sram_addr_TRELLIS_FF_Q_1.Q
+  to   me3_sram.half_addr_TRELLIS_FF_Q.M
+core_clk, seed 2: 10.22 ns, 2.89 ns logic, 7.34 ns routing
+  from lanes.release_cycle_TRELLIS_FF_Q_11.Q
+  to   lanes.lane_io[18].fifo.frame_TRELLIS_FF_Q_3.CE
+eth_clk, seed 2: 10.67 ns, 1.29 ns logic, 9.38 ns routing
+  from reset_control.eth_reset.reset_TRELLIS_FF_Q.Q
+  to   ethernet.events.high_half_TRELLIS_FF_Q_4.CE
+rgmii_rxc, seed 1: 9.25 ns, 1.72 ns logic, 7.53 ns routing
+  from ethernet.rx_fifo.byte_read_seen_TRELLIS_FF_Q_1.Q
+  to   ethernet.rx_mac.stored_TRELLIS_FF_Q_2.CE
+```
+
+- **Frame clocks.** The alignment FIFO is now written on the falling frame edge, which took
+  about two core cycles off the latency in simulation. The IDDR71B output therefore has half
+  a frame (6.24 ns) to reach the FIFO's pointer and entry registers, and with the receivers
+  placed up to some 20 columns from their pins the path takes 6.3 to 8.0 ns on every seed.
+  The unit timing could not show this, because nextpnr does not pack an IDDR71B without a pin.
+- **Core, seeds 2 to 4.** The lanes' release register fans out to the read controls of all
+  26 alignment FIFOs, which sit near their own pins on both sides of the die.
+- **Core, seed 1: the ME3 SRAM address (review case R10).** The ME3 station was placed at the
+  left of the die, so its address register is 5.1 ns of routing from the falling-edge register
+  at bank 3, which allows half a core period (4.16 ns). This is the failing case of R10 seen in
+  a routed design; nothing in the flow keeps the station beside bank 3 yet.
+- **Ethernet.** The Ethernet domain's reset register drives the clock enables of the event
+  packer and much else with one net, 8.9 to 10.8 ns of routing. The readout-to-Ethernet path
+  of the earlier runs is gone.
+- **RGMII receive, seed 1.** The receive FIFO's read flag and the receive MAC's clock enables
+  lie far apart.
+
+The longest routed crossings between clocks on seed 1 are 5.20 ns (core falling edge to the
+SRAM capture clock, limit 6.24 ns), 4.23 ns (Ethernet to RGMII receive) and 4.06 ns
+(oscillator to asynchronous resets). `flow/report.py` now lists every pair in the summary
+that `make full` writes.
+
+### Floorplan of the CSC stations, tried and not adopted
+
+The same design at commit 59c1a82 (the only later RTL change gates one strobe in tf_core) was
+placed and routed on four seeds with `flow/floorplan.py`, which pins each CSC station into a
+region next to its SRAM bank (`FLOORPLAN=1 make full` now runs it). The core clock came out
+worse: 72.1, 77.8, 81.7 and 80.2 MHz on seeds 1 to 4, with the lanes' slot register to the
+local-table block RAM addresses as the worst path (12.2 ns, 11.1 ns routing), because the
+stations moved away from the lanes that feed them. The Ethernet clock reached 80.9 to 97.4 MHz
+and the frame clocks 62.3 to 69.9 MHz, with the same causes as above. The option stays off.
+
+### What follows
+
+The next run needs the FIFO write back on the rising frame edge or the receivers pinned next to
+their pins, a registered copy of the release and slot strobes per side and per station,
+local copies of the Ethernet reset in each unit, and a region for the ME3 station alone so that
+R10 holds without pulling ME1 and ME2 away from the lanes. The latency figures of
+`runs/top-pins.md` count on the falling-edge write, so undoing it costs about 1.5 core cycles.
+
+`runs/full-pnr/placement-seed1.png` shows seed 1 (lanes yellow, front red, matrix blue, track
+stage green, readout purple, Ethernet cyan, the rest grey).
