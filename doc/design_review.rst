@@ -62,8 +62,10 @@ Where the cases are tested
 --------------------------
 
 A row is marked pass when the tests below exist and pass on the design as it stands. R1 and
-S2 stay open because the latency at the pins is over the limit at every phase, and R10
-because no routed report of the ME3 SRAM path has been read yet.
+S2 stay open because the latency at the pins is over the limit at every phase. R10 stays open
+because the third full-size run shows its failing case on seed 1, where the placer put the
+ME3 station at the left of the die and the address path into the falling-edge register at
+bank 3 took 5.52 ns against 4.16 ns (``runs/full-pnr.md``).
 
 ===== ==================================================================================
 Case  Tests

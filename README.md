@@ -46,7 +46,7 @@ when a tool is missing. Every output goes under `build/`.
 
 | Target | What it does |
 |---|---|
-| `make check` | everything below up to `faults`, as CI runs it |
+| `make check` | everything below up to `top-short`, as CI runs it (`.ci/run` runs `make -j 4 --output-sync=target check`) |
 | `make model-test` | unit tests of the model |
 | `make formal` (or `make model`) | Rumur model checks, each with broken copies that must fail |
 | `make lint` | Verilator lint of the whole RTL |
@@ -56,68 +56,83 @@ when a tool is missing. Every output goes under `build/`.
 | `make core-test` | core-level testbench against the model, short stream |
 | `make synth`, `make pack` | synthesis of the whole design, primitive counts, nextpnr packing |
 | `make faults` | planted faults of `tests/faults.csv`, each must be caught |
+| `make top-short` | the pin-level and Ethernet-port testbenches, short runs; a failed check passes only when `tests/known_misses.txt` lists it with its reason |
 | `make full` | full-size place and route on four seeds side by side (outside CI) |
-| `make release` | `check`, `full`, the long core stream, the netlist test, coverage, the four-state check, the top-level testbench and the efficiency runs |
+| `make core-long`, `make top-test`, `make top-eth` | long runs of the core, pin-level and Ethernet-port testbenches |
+| `make netlist`, `make coverage`, `make four-state` | core netlist smoke test, line coverage over every testbench, Icarus four-state run of tf_top |
+| `make release` | `check`, `full`, the long runs, the netlist test, coverage, the four-state check and the efficiency runs |
 
 ## Status
 
-Figures come from the run records named in each row; the commits are given there.
+Figures come from the run records named in each row, which give their commits. Every RTL
+figure is from commit 29924c6, whose RTL is that of this commit; the efficiency figures come
+from the model, unchanged since its record.
 
 | Target | State | Evidence |
 |---|---|---|
 | Model finds at least 95 % of muons crossing three stations | met: 98.0 % to 100 % over every kind | `runs/model-efficiency.md` |
-| RTL matches the model bit for bit at full rate | met at the core boundary (one million crossings) and at the pins (15,951 words), none differ | `runs/core-long.md`, `runs/top-pins.md` |
+| RTL matches the model bit for bit at full rate | met at the core boundary (one million crossings) and at the pins (19,613 words), none differ | `runs/core-long.md`, `runs/top-pins.md` |
 | Smoke test on the synthesized netlist | met for the core netlist | `runs/netlist-and-coverage.md` |
-| Testbench covers 90 % of RTL lines | not met: 51.5 % | `runs/netlist-and-coverage.md` |
+| Testbench covers 90 % of RTL lines | met: 97.3 % | `runs/netlist-and-coverage.md` |
 | Every port has its pin and I/O standard | met | `make pins`, `make pack` |
-| nextpnr meets every clock, hold too, on the committed seed and one other | not met | `runs/full-pnr.md` |
-| Latency at most 9 crossings, identical after every resync | not met: 11.2 to 11.7 crossings at the pins, identical after every resync | `runs/top-pins.md` |
-| Training inside the 128-crossing idle with 270 ns of skew | met at the pins, 84.6 crossings at worst | `runs/top-pins.md` |
-| Readout of 7 crossings around each L1A at 100 kHz | met in the readout testbench | `tests/unit/readout` |
-| Every table loads and reads back over Ethernet | not shown end to end | Known issues |
-| Ethernet and registers alive without the crossing clock | shown in the bridge testbench only | Known issues |
-| Icarus four-state run shows no unknown control output | not met | Known issues |
-| Bitstream packs | met for seed 2's routed result; the committed seed had not finished routing | `runs/full-pnr.md` |
+| nextpnr meets every clock, hold too, on the committed seed and one other | not met on any seed: core 90.6 to 97.8 MHz, Ethernet 82.8 to 97.9 MHz, frame clocks 62.4 to 79.2 MHz; hold met on all four | `runs/full-pnr.md` |
+| Latency at most 9 crossings, identical after every resync | not met: 27.85 to 30.69 core cycles (9.3 to 10.2 crossings) at the pins; identical after every resync and every relock | `runs/top-pins.md` |
+| Training inside the 128-crossing idle with 270 ns of skew | met at the pins, 87.4 crossings at worst | `runs/top-pins.md` |
+| Readout of 7 crossings around each L1A at 100 kHz | met at the Ethernet port: 155 events at 103.7 kHz, all equal to the pins, BUSY never high | `runs/top-eth.md` |
+| Every table loads and reads back over Ethernet | met for every table kind; whole local, window and rank tables, SRAM in blocks | `runs/top-eth.md` |
+| Ethernet and registers alive without the crossing clock | met at the Ethernet port | `runs/top-eth.md` |
+| Icarus four-state run shows no unknown control output | met (SRAM address pins unknown in the host slot, counted) | `runs/four-state.md` |
+| Bitstream packs | met: `make full` packed the committed seed's routed result | `runs/full-pnr.md` |
 
 ## Known issues
 
-1. **Timing is not closed at full size.** On the one seed that finished routing the core
-   clock reaches 82.5 MHz against 120.24 MHz and the Ethernet clock 108.0 MHz against 125 MHz
-   (`runs/full-pnr.md`). The worst core path carries the matrix's accept bits into the track
-   stage unregistered, with 10 ns of routing. The other three seeds had not finished routing
-   after more than 4,400 s.
-2. **Latency is over the limit.** At the pins it is 279.7 to 291.7 ns (33.6 to 35.1 core
-   cycles) against 224.6 ns, the same after every resync. The latest lane takes 7.4 to 9.3
-   cycles to the core's slot 0 against 5, because of the wait for the frame edge after the
-   word boundary (review case S2); the core takes 19 cycles to the output FIFO (front 9,
-   matrix 2, track stage 7, one into the FIFO) against 16; and the output side 6.7 to 7.2
-   against 5.
-3. **Relocks do not all settle (R2).** A lane can train to two tap and slip solutions a bit
-   apart, so after a relock the start-up check sees a mismatch and reruns. Seven of fourteen
-   relocks settled with the first lock's word position and latency, seven kept rerunning. The
-   rerun count is reset by any matching lane, so its limit never stops the reruns. After a
-   resync, six words of crossings before the release reach the output lanes first, because
-   tf_core raises out_valid for every crossing. BUSY and led[3] go active about 18 crossings
-   before the crossing domain leaves reset.
-4. **Resource use is over the plan's estimates** in the lanes (about 24,000 LUTs against
-   5,200) and the track stage (about 10,000 against 6,500). The whole design fits, at about
-   67 % of the logic cells.
-5. **Icarus cannot elaborate the RTL**, so the four-state run of `tests/top/run.sh` runs
-   with stand-ins and fails: named assignment patterns, enum assignments without a cast and
-   loop-variable selects of packed arrays in `always_comb` are rejected, the ODDRX1F and
-   IDDRX1F models crash iverilog 13, and the output lanes go unknown after a resync from
-   FIFO entries never written.
-6. **The Ethernet port is tested alone.** Its testbench uses a bridge model and a
-   derandomizer model; no test loads and reads back the tables through Ethernet into the
-   core, and its testbench writes no coverage.
-7. **Coverage is 51.5 %.** The Ethernet and top-level RTL have no coverage-recording test.
-8. **A request cut by an Ethernet reset is run again in full** when the host repeats it.
-9. **An SRAM host write that meets the start of a core reset** sends its address without its
+1. **Timing is not closed at full size.** In the third full-size run (commit 29924c6,
+   `runs/full-pnr.md`) no seed meets every clock: the core clock reaches 90.6 to 97.8 MHz
+   against 120.24 MHz, the Ethernet clock 82.8 to 97.9 MHz against 125 MHz, the frame clocks
+   62.4 to 79.2 MHz against 80.16 MHz, and on seed 1 the RGMII receive clock 108.1 MHz. Hold
+   is met on all four. The frame clocks fail on the half-frame path from the IDDR71B to the
+   alignment FIFO's falling-edge write, the core clock on the release register's fan-out to
+   the 26 alignment FIFOs and on seed 1 on the ME3 SRAM address (review case R10), and the
+   Ethernet clock on its reset's fan-out. Routing takes 78 to 100 minutes a seed.
+2. **Latency is over the limit.** At the pins it is 231.6 to 255.2 ns (27.85 to 30.69 core
+   cycles) against 224.6 ns, the same after every resync and relock (`runs/top-pins.md`).
+   The latest lane takes 5.42 to 7.30 cycles to the core's slot 0 against 5, mainly the wait
+   for the gearbox word boundary (review case S2); the core takes 20 cycles to the output
+   FIFO write (front 9, matrix 2, track stage 8, one into the FIFO) against 16; and the
+   output side 3.21 to 3.71 against 5. The track stage took one cycle more to reach 161 MHz
+   out of context. Ten rank table copies, one per anchor, would give that cycle back for
+   five more block RAMs, which changes the architecture and needs its review first.
+3. **Resource use is over the plan's estimates** in the lanes (about 19,800 LUTs against
+   5,200, of which the 135 counters and their read multiplexers take about 8,000) and in the
+   track stage (about 9,400 logic cells against 6,500). The whole design fits, at 72 % of
+   the logic cells.
+4. **The whole front misses its out-of-context target**: 156.5 MHz against 160, because the
+   placer puts the 48 local-table block RAMs in one row far from the SRAM address logic.
+   Every unit alone passes. Nothing places the ME3 station beside bank 3 yet (review case
+   R10), so the ME3 SRAM round trip depends on where the placer puts it. The routed seed 1 shows
+   the failing case: its ME3 address register lies 5.1 ns of routing from bank 3, against
+   half a core period (4.16 ns). A floorplan of all three stations made the core slower and
+   is not used (`FLOORPLAN=1` of `flow/full.sh`).
+5. **The SRAM address pins are unknown in the host slot** in the four-state run, because the
+   SRAM ports' host request entry is never reset. The write enable is high then, so the part
+   ignores the address, and the run counts these events without failing on them. The
+   RGMII output pins are unknown for two Ethernet clock cycles after the Ethernet PLL locks.
+6. **The SRAM tables are not loaded in full over Ethernet** in any test. The Ethernet-port
+   testbench loads and reads back whole local, window and rank tables, and SRAM blocks at the
+   first, last and random addresses; a full SRAM load takes about 0.35 s of simulated time.
+   The injection buffer is written and read back but never played.
+7. **A request cut by an Ethernet reset is run again in full** when the host repeats it.
+8. **An SRAM host write that meets the start of a core reset** sends its address without its
    data, so that entry is undefined. A request being executed when its domain enters reset
    is answered with the in-reset status although it may have been carried out.
-10. **Crossings in flight at a resync** are not compared with the model: the resync clears
+9. **Crossings in flight at a resync** are not compared with the model: the resync clears
    the previous-crossing stubs while they are still in the pipeline. Their words do not reach
    the pins, which send idle.
+10. **The first released crossing takes the crossing before it as its previous crossing.**
+   The matrix's history follows in_run without delay, so the link ID crossing, read just
+   before the release, becomes the previous crossing of the first data crossing. Its stubs
+   are cleared because the lanes are not up in that crossing, so the result equals the
+   model's, but the rule rests on the lanes and no test plants an up lane there.
 11. **The veto of a split muon costs a new muon near an old one** about 2 % in the R9
    sequence (98.0 % for the pair, 96 % for the second muon alone).
 12. **Triple-muon efficiency counted before the slot limit is 93.8 %.** The input format
@@ -125,21 +140,32 @@ Figures come from the run records named in each row; the commits are given there
 13. **The crossing clock reaches the core and right-lane PLLs over fabric routing**, and the
    oscillator reaches the Ethernet PLL over a global line, because no pin has a dedicated
    path to more than one PLL. This adds jitter to the right-side edge clock.
-14. **The edge-clock stop and divider reset registers are not placed next to their clock
-   tiles** by a constraint. Their routed delays are within a bit period in the runs so far.
+14. **Device behaviour assumed by the lanes.** The alignment FIFO is written and the output
+   tag is checked on the falling frame edge, which relies on the duty cycle of the divide by
+   3.5 in our CLKDIVF model (four high and three low half periods). The receivers keep their
+   DELAYF count through a loss of lock. A LOADN and a MOVE edge can meet when a reset or a
+   resync comes during a move with the tap out of range, and their order is then undefined.
+   The rerun limit of the start-up check is not exercised by any test, because no test makes
+   the lanes disagree.
 15. **The primitive models are our reading** of the ECP5 documentation (IDDR71B, ODDR71B,
    DELAYF, CLKDIVF, DP16KD, PDPW16KD, MULT18X18D, IDDRX1F, ODDRX1F), not checked against
-   hardware. The PLL loop settings follow the Trellis calculator.
+   hardware. The PLL loop settings follow the Trellis calculator. Two DP16KD models remain:
+   `sim/ecp5/DP16KD.sv` (x9 ports, the synthesis black box) and `tests/netlist/DP16KD.sv`
+   (every width, used by the netlist test and by the front testbench's primitive branch of
+   the local tables). The first crashes iverilog 13 when REGMODE is given a string of
+   another length.
 16. **No LVDS termination is set**, and 2.5 V outputs keep their default drive.
 17. **BUSY assumes L1As at least three crossings apart**, and the L1 pipeline covers an L1A
-   latency up to about 130 crossings with BUSY obeyed.
+   latency up to about 130 crossings with BUSY obeyed. After a core reset BUSY stays high
+   until the BX counter moves, so it relies on the crossing domain holding the counter at 0
+   in reset.
 18. **The model's geometry is a toy**, and the windows are trained on the same geometry as
    the efficiency runs.
 19. **Lane settings and counters are readable only while their clock runs**, since the lane
-   counters stay in their own domains.
-20. **Two DP16KD models.** `sim/ecp5/DP16KD.sv` models x9 ports in NORMAL write mode and
-   gives synthesis the primitive's ports; the netlist test needs `tests/netlist/DP16KD.sv`,
-   which covers every width and write mode but, read as the synthesis black box, stops
-   synth_ecp5 on a parameter of the inferred block RAMs.
-21. **The release run from a clean checkout has not been made.** The R10 routed ME3 SRAM path
-   has not been read out of the full-size reports.
+   counters stay in their own domains. After a frame reset a receiver's state reads 0
+   (halted) until the next resync.
+20. **The top-level testbenches reach inside the design** for table back-doors, training
+   figures and bridge request counts, so a renamed internal signal breaks their build.
+21. **No single release run has been made.** The long runs, coverage, the netlist test, the
+   four-state run and `make full` ran one by one from clean checkouts of commit 29924c6, not
+   as one `make release`, which would stop at the unmet timing of `make full`.
