@@ -145,8 +145,9 @@ from the model, unchanged since its record.
    3.5 in our CLKDIVF model (four high and three low half periods). The receivers keep their
    DELAYF count through a loss of lock. A LOADN and a MOVE edge can meet when a reset or a
    resync comes during a move with the tap out of range, and their order is then undefined.
-   The rerun limit of the start-up check is not exercised by any test, because no test makes
-   the lanes disagree.
+   The rerun limit of the start-up check is tested (`tests/top/tb_reset_ctrl.sv`) only with
+   every lane of a side trained to another slip, not with a mix of agreeing and disagreeing
+   lanes, although the count no longer looks at agreeing lanes.
 15. **The primitive models are our reading** of the ECP5 documentation (IDDR71B, ODDR71B,
    DELAYF, CLKDIVF, DP16KD, PDPW16KD, MULT18X18D, IDDRX1F, ODDRX1F), not checked against
    hardware. The PLL loop settings follow the Trellis calculator. Two DP16KD models remain:
