@@ -95,51 +95,52 @@ from the model, unchanged since its record.
    the 26 alignment FIFOs and on seed 1 on the ME3 SRAM address (review case R10), and the
    Ethernet clock on its reset's fan-out. Routing takes 78 to 100 minutes a seed.
 2. **Latency is over the limit.** At the pins it is 231.6 to 255.2 ns (27.85 to 30.69 core
-   cycles) against 224.6 ns, the same after every resync and relock (`runs/top-pins.md`).
-   The latest lane takes 5.42 to 7.30 cycles to the core's slot 0 against 5, mainly the wait
-   for the gearbox word boundary (review case S2); the core takes 20 cycles to the output
-   FIFO write (front 9, matrix 2, track stage 8, one into the FIFO) against 16; and the
-   output side 3.21 to 3.71 against 5. The track stage took one cycle more to reach 161 MHz
-   out of context. Ten rank table copies, one per anchor, would give that cycle back for
-   five more block RAMs, which changes the architecture and needs its review first.
+   cycles) against 224.6 ns, the same after every resync and relock (`runs/top-pins.md`). The
+   latest lane takes 5.42 to 7.30 cycles to the core's slot 0 against 5, mainly the wait for
+   the gearbox word boundary (review case S2); the core takes 20 cycles to the output FIFO
+   write (front 9, matrix 2, track stage 8, one into the FIFO) against 16; and the output side
+   3.21 to 3.71 against 5. The track stage took one cycle more to reach 161.2 MHz out of
+   context (`runs/unit-timing.md`). Ten rank table copies, one per anchor, would give that
+   cycle back for five more block RAMs, which changes the architecture and needs its review
+   first.
 3. **Resource use is over the plan's estimates** in the lanes (about 19,800 LUTs against
-   5,200, of which the 135 counters and their read multiplexers take about 8,000) and in the
-   track stage (about 9,400 logic cells against 6,500). The whole design fits, at 72 % of
-   the logic cells.
-4. **The whole front misses its out-of-context target**: 156.5 MHz against 160, because the
-   placer puts the 48 local-table block RAMs in one row far from the SRAM address logic.
-   Every unit alone passes. Nothing places the ME3 station beside bank 3 yet (review case
-   R10), so the ME3 SRAM round trip depends on where the placer puts it. The routed seed 1 shows
-   the failing case: its ME3 address register lies 5.1 ns of routing from bank 3, against
-   half a core period (4.16 ns). A floorplan of all three stations made the core slower and
-   is not used (`FLOORPLAN=1` of `flow/full.sh`).
+   5,200, with the 135 sixteen-bit counters of the specification and their read multiplexers
+   among the main users) and in the track stage (9,429 logic cells against 6,500), both in
+   `runs/unit-timing.md`. The whole design fits, at 72 % of the logic cells.
+4. **The whole front misses its out-of-context target**: 156.5 MHz against 160
+   (`runs/unit-timing.md`), because the placer puts the 48 local-table block RAMs in one row
+   far from the SRAM address logic. Every unit alone passes. Nothing places the ME3 station
+   beside bank 3 yet (review case R10), so the ME3 SRAM round trip depends on where the placer
+   puts it. The routed seed 1 shows the failing case: its ME3 address register lies 5.1 ns of
+   routing from bank 3, against half a core period (4.16 ns). A floorplan of all three
+   stations made the core slower and is not used (`FLOORPLAN=1` of `flow/full.sh`).
 5. **The SRAM address pins are unknown in the host slot** in the four-state run, because the
    SRAM ports' host request entry is never reset. The write enable is high then, so the part
-   ignores the address, and the run counts these events without failing on them. The
-   RGMII output pins are unknown for two Ethernet clock cycles after the Ethernet PLL locks.
+   ignores the address, and the run counts these events without failing on them. The RGMII
+   output pins are unknown for two Ethernet clock cycles after the Ethernet PLL locks.
 6. **The SRAM tables are not loaded in full over Ethernet** in any test. The Ethernet-port
    testbench loads and reads back whole local, window and rank tables, and SRAM blocks at the
    first, last and random addresses; a full SRAM load takes about 0.35 s of simulated time.
    The injection buffer is written and read back but never played.
 7. **A request cut by an Ethernet reset is run again in full** when the host repeats it.
 8. **An SRAM host write that meets the start of a core reset** sends its address without its
-   data, so that entry is undefined. A request being executed when its domain enters reset
-   is answered with the in-reset status although it may have been carried out.
-9. **Crossings in flight at a resync** are not compared with the model: the resync clears
-   the previous-crossing stubs while they are still in the pipeline. Their words do not reach
-   the pins, which send idle.
-10. **The first released crossing takes the crossing before it as its previous crossing.**
-   The matrix's history follows in_run without delay, so the link ID crossing, read just
-   before the release, becomes the previous crossing of the first data crossing. Its stubs
-   are cleared because the lanes are not up in that crossing, so the result equals the
-   model's, but the rule rests on the lanes and no test plants an up lane there.
-11. **The veto of a split muon costs a new muon near an old one** about 2 % in the R9
-   sequence (98.0 % for the pair, 96 % for the second muon alone).
+   data, so that entry is undefined. A request being executed when its domain enters reset is
+   answered with the in-reset status although it may have been carried out.
+9. **Crossings in flight at a resync** are not compared with the model: the resync clears the
+   previous-crossing stubs while they are still in the pipeline. Their words do not reach the
+   pins, which send idle.
+10. **The first released crossing takes the crossing before it as its previous crossing.** The
+   matrix's history follows in_run without delay, so the link ID crossing, read just before
+   the release, becomes the previous crossing of the first data crossing. Its stubs are
+   cleared because the lanes are not up in that crossing, so the result equals the model's,
+   but the rule rests on the lanes and no test plants an up lane there.
+11. **The veto of a split muon costs a new muon near an old one** about 2 % in the R9 sequence
+   (98.0 % for the pair, 96 % for the second muon alone).
 12. **Triple-muon efficiency counted before the slot limit is 93.8 %.** The input format
    carries two stubs per station, so a third muon's stub in a station never arrives.
 13. **The crossing clock reaches the core and right-lane PLLs over fabric routing**, and the
-   oscillator reaches the Ethernet PLL over a global line, because no pin has a dedicated
-   path to more than one PLL. This adds jitter to the right-side edge clock.
+   oscillator reaches the Ethernet PLL over a global line, because no pin has a dedicated path
+   to more than one PLL. This adds jitter to the right-side edge clock.
 14. **Device behaviour assumed by the lanes.** The alignment FIFO is written and the output
    tag is checked on the falling frame edge, which relies on the duty cycle of the divide by
    3.5 in our CLKDIVF model (four high and three low half periods). The receivers keep their
@@ -152,19 +153,19 @@ from the model, unchanged since its record.
    DELAYF, CLKDIVF, DP16KD, PDPW16KD, MULT18X18D, IDDRX1F, ODDRX1F), not checked against
    hardware. The PLL loop settings follow the Trellis calculator. Two DP16KD models remain:
    `sim/ecp5/DP16KD.sv` (x9 ports, the synthesis black box) and `tests/netlist/DP16KD.sv`
-   (every width, used by the netlist test and by the front testbench's primitive branch of
-   the local tables). The first crashes iverilog 13 when REGMODE is given a string of
-   another length.
+   (every width, used by the netlist test and by the front testbench's primitive branch of the
+   local tables). The first crashes iverilog 13 when REGMODE is given a string of another
+   length.
 16. **No LVDS termination is set**, and 2.5 V outputs keep their default drive.
 17. **BUSY assumes L1As at least three crossings apart**, and the L1 pipeline covers an L1A
    latency up to about 130 crossings with BUSY obeyed. After a core reset BUSY stays high
-   until the BX counter moves, so it relies on the crossing domain holding the counter at 0
-   in reset.
-18. **The model's geometry is a toy**, and the windows are trained on the same geometry as
-   the efficiency runs.
+   until the BX counter moves, so it relies on the crossing domain holding the counter at 0 in
+   reset.
+18. **The model's geometry is a toy**, and the windows are trained on the same geometry as the
+   efficiency runs.
 19. **Lane settings and counters are readable only while their clock runs**, since the lane
-   counters stay in their own domains. After a frame reset a receiver's state reads 0
-   (halted) until the next resync.
+   counters stay in their own domains. After a frame reset a receiver's state reads 0 (halted)
+   until the next resync.
 20. **The top-level testbenches reach inside the design** for table back-doors, training
    figures and bridge request counts, so a renamed internal signal breaks their build.
 21. **No single release run has been made.** The long runs, coverage, the netlist test, the

@@ -174,12 +174,22 @@ that `make full` writes.
 ### Floorplan of the CSC stations, tried and not adopted
 
 The same design at commit 59c1a82 (the only later RTL change gates one strobe in tf_core) was
-placed and routed on four seeds with `flow/floorplan.py`, which pins each CSC station into a
-region next to its SRAM bank (`FLOORPLAN=1 make full` now runs it). The core clock came out
+placed and routed on four seeds by hand, with the nextpnr command of `flow/full.sh` plus
+`--pre-place flow/floorplan.py`, which pins each CSC station into a region next to its SRAM
+bank. This was not `make full`; `FLOORPLAN=1 make full` runs the same command since. The core clock came out
 worse: 72.1, 77.8, 81.7 and 80.2 MHz on seeds 1 to 4, with the lanes' slot register to the
 local-table block RAM addresses as the worst path (12.2 ns, 11.1 ns routing), because the
 stations moved away from the lanes that feed them. The Ethernet clock reached 80.9 to 97.4 MHz
 and the frame clocks 62.3 to 69.9 MHz, with the same causes as above. The option stays off.
+
+### Runs stopped early
+
+Two more attempts were stopped before they finished. Seed 1 of the second run's design, routed
+with `--router router2` instead of the default router, still had about 4,800 overused wires
+after 22 iterations (some 35 minutes of routing) and was making no progress, so it was
+stopped; the flow keeps router1. Four seeds of commit 45a4788 (without the track stage rework),
+two with and two without the floorplan, were stopped during routing once the later commit
+59c1a82 was placed with the same comparison, and gave no result.
 
 ### What follows
 

@@ -1,0 +1,31 @@
+# Units out of context
+
+Every unit timing script ran on commit 997fbb2, whose RTL is that of commit 29924c6, with
+nextpnr-ecp5 0.11.1, `--out-of-context --placer static`, seed 1, on an otherwise idle machine.
+Each unit sits between input and output registers, and its target is a third over its clock
+(160 MHz for the core clock, 166 MHz for the Ethernet clock). The lane receivers cannot be
+timed this way, because nextpnr does not pack an IDDR71B or a DELAYF without a pin; their
+size comes from a synthesis of `tf_lanes` alone.
+
+    BUILD=... tests/unit/{front,matrix,tracks,eth,readout}/timing.sh
+
+| Unit | Clock | Reached, MHz | Target, MHz | Logic cells |
+|---|---|---|---|---|
+| one CSC station (local table, two converters, SRAM port) | core | 169.23 | 160 | |
+| one DT converter | core | 185.67 | 160 | |
+| whole front (3 stations, 4 DT converters) | core | 156.54 FAIL | 160 | 962 |
+| one matrix pair (window table, phi and eta units, 4 cells) | core | 276.85 | 160 | 434 |
+| whole matrix (80 units, 320 cells, 40 tables) | core | 182.55 | 160 | 18,272 |
+| track stage with registered ports | core | 161.24 | 160 | 9,429 |
+| track stage alone | core | 168.38 | 160 | 9,549 |
+| Ethernet port | Ethernet | 184.6 | 166 | 4,033 |
+| readout and Ethernet port together | core, Ethernet | 175.4, 171.4 | 160, 166 | 6,797 |
+| readout | core, Ethernet | 170.2, 197.4 | 160, 166 | 2,879 |
+
+The front script fails as it should. Its worst path runs from a local-table block RAM without an
+output register into the SRAM address register, across the row in which the placer puts all 48
+local-table block RAMs. The track stage passes by 0.8 % only.
+
+The lane I/O synthesized alone (`synth_ecp5 -top tf_lanes`) gives 14,777 LUT4, 2,498 CCU2C,
+124 TRELLIS_DPR16X4 and 7,077 flip-flops, about 19,800 LUTs when each carry cell counts as
+two, against the plan's 5,200.
