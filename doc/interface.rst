@@ -55,7 +55,9 @@ path runs, and afterwards whenever one of these holds:
 - after a core reset, until a BX counter value other than 0 has reached the core.
 
 BUSY follows the readout's own request three to four management cycles (120 to 160 ns)
-later. It has no phase relation to the crossing clock.
+later. It has no phase relation to the crossing clock. The readout's request rises ten core
+cycles (83 ns) after the crossing edge that samples the L1A which fills the room, so BUSY
+reaches its pin 203 to 243 ns after that edge.
 
 LEDs
 ~~~~
@@ -106,7 +108,8 @@ Host address map
 
 A host address is a 32-bit word address, and every access moves one 32-bit word. Bits
 31:24 select the region, and the region decides which clock domain executes the access.
-Bits above a register's width are ignored on a write and read as zero. A write operation
+Bits above a register's width are ignored on a write, unless the register's row says
+otherwise, and read as zero. A write operation
 returns no data on the wire, so its reply shows only the status.
 
 ====== =============== ============================ =====================================
@@ -190,9 +193,9 @@ Address    Name                Bits   Access Reset   Meaning
 ========== =================== ====== ====== ======= ========================================
 0x05000000 L1A_LATENCY         8:0    RW     config  crossings from the L1A crossing back to
                                                      the centre of the window, 0
-0x05000001 READOUT_CROSSINGS   2:0    RW     config  crossings per event, 7. A write of 0 or
-                                                     above 7 answers status 1 and changes
-                                                     nothing
+0x05000001 READOUT_CROSSINGS   2:0    RW     config  crossings per event, 7. A written word
+                                                     of 0 or above 7 answers status 1 and
+                                                     changes nothing
 0x05000002 ZERO_SUPPRESSION    0      RW     config  1 writes present stubs and nonzero
                                                      candidates only, 1
 0x05000003 INJECT_CONTROL      8:0    RW     config  0 play the injection buffer, 1 arm the
@@ -249,7 +252,8 @@ crossing. The builder must start an event before 470 crossings have been logged 
 event's first crossing, or the event goes out as a late overflow event. ``L1A_LATENCY``
 plus half the window plus the crossings that an L1A waits in the queue must therefore stay
 below 470. Crossings of the window that were not logged since the last release are written
-as empty crossings.
+as empty crossings. Crossings of the window after the L1A crossing are waited for and written
+as logged.
 
 Lane registers
 ~~~~~~~~~~~~~~
@@ -351,7 +355,9 @@ Address    Name              Bits  Access Contents
 0x10000004 BX_COUNTER        11:0  R      the crossing domain's BX counter
 0x10000005 EVENT_COUNTER     23:0  R      the crossing domain's event counter
 0x10000006 RESYNC_SLOTS      3:0   RW     core slot of the frame-side resync, 1:0 left and 3:2
-                                          right, 0
+                                          right, 0. Each field takes 0 to 2. 3 must not be
+                                          written, because the side then gets no frame-side
+                                          resync
 0x10000007 DIVIDER_SLIP      6:0   RW     CLKDIVF ``ALIGNWD`` pulses after every start-up, 2:0
                                           left and 6:4 right, 0. A write that changes a side's
                                           value restarts that side and clears its bit-slip
@@ -422,8 +428,10 @@ Address    Name             Bits   Access Meaning and configuration value
                                           an Ethernet reset
 ========== ================ ====== ====== ====================================================
 
-Other offsets in this page answer status 1. A new MAC or IP address applies to every frame
-that starts after the write, the reply to the request that wrote it included.
+Each received frame counts in exactly one of ``RX_FRAMES``, ``RX_DROPPED`` and
+``RX_CRC_ERRORS``. Other offsets in this page answer status 1. A new MAC or IP address
+applies to every frame that starts after the write, the reply to the request that wrote it
+included.
 
 Host protocol
 -------------
@@ -614,10 +622,10 @@ lost without a count, and BUSY is high.
 Every accepted L1A reserves room at once, 201 words for a normal event and 5 for a
 no-data or overflow event. An L1A that finds the queue full or fewer than five unreserved
 words is counted in ``MISSED_COUNT``, and so is every L1A that comes while missed ones
-still wait. A missed L1A keeps BUSY high and gets an overflow event, with its own number
-and no crossings, as soon as room returns. After 255 waiting L1As further ones are
+still wait. A missed L1A keeps BUSY high and gets an overflow event, with its own number,
+BX 0 and no crossings, as soon as room returns. After 255 waiting L1As further ones are
 counted but get no event. An L1A that finds at least five but fewer than 201
-words gets an overflow event at once.
+words gets an overflow event at once, which keeps its BX.
 
 Fast commands in one crossing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -674,6 +682,8 @@ starts in between, and a write that has not started by the first reset cycle doe
 start. After a status 6 the host reads the register back or writes it again.
 
 A domain without its clock never answers, and the word ends after 10 us with status 3.
+The ready level is low from configuration until the domain first leaves its reset, so until
+then a word ends at once with status 2.
 The request stays pending until the domain's clock returns and the domain, which is then
 in reset, answers it with status 2 or 6, which nobody receives. Until then every further
 word for that domain waits up to 10 us for the channel and ends with status 3. The first

@@ -364,7 +364,8 @@ read pointer's lap was not written at least 5.3 ns earlier in this lap. It goes 
 idle frame of its position, so a stale word never reaches the pins, and a frame 1 entry
 counts an output slip. This also ends each run cleanly. After the core resync the previous
 run's read goes on until the right side's resync and meets the entries that the core no
-longer wrote. The check at ``OUTPUT_START`` is the start error. One lowers
+longer wrote. The word being sent when the right side's resync comes can lose its frame 2 to
+the first idle frame, which then fails frame 2's parity. The check at ``OUTPUT_START`` is the start error. One lowers
 ``OUTPUT_START`` until the start error appears and takes the lowest setting without it,
 which leaves between 5.3 and 17.8 ns from the write of the first entry to its read. The
 tag takes the same LUT RAM read path as the data, so on the board the check includes the

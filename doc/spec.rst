@@ -637,7 +637,8 @@ stub and the output word. On an L1A the event builder takes ``READOUT_CROSSINGS`
 crossings centred on the L1A crossing minus ``L1A_LATENCY`` crossings, earliest first, and
 writes one event in 16-bit words into the derandomizer of 4096 words. The format follows the
 SR/SP DAQ data format (SR/SP Project Overview, Full CSC Track-Finder DAQ data format), with
-the front and SP blocks merged into one block per crossing.
+the front and SP blocks merged into one block per crossing. For an even count the window has
+one crossing more after its centre than before it.
 
 ===== ================ ============================================================
 Word  Name             Bits
@@ -654,7 +655,7 @@ S     stub, two words  CSC: {half-strip, pattern, L/R bend, quality}, then {wire
                        accelerator, CSC ID, BXN, valid, spare}; DT: {0000, phi}, then
                        {0000, bend, quality, BXN, sync, second muon}
 T     candidate, two   {number 15:14, rank 13:7, sign 6, zero 5:0}, then {zero 15:10,
-      words            phi 9:5, eta 4:0}
+      words            phi 9:5, eta 4:0}. The number is 1 to 3 for candidates 0 to 2
 E0    trailer          15:12 ``1110``, 11:0 number of words in the event, E0 included
 ===== ================ ============================================================
 
