@@ -101,6 +101,11 @@ module tf_eth_parser
   logic [15:0] l4_addend;    // added one cycle after it is chosen
   logic        l4_add;
 
+  initial begin
+    l4_active  = 1'b0;
+    l4_payload = 1'b0;
+  end
+
   assign l4_length = total_length[10:0] - 11'd20;
   assign length_ok = total_length >= 16'd28 && total_length <= 16'd1500;
   assign l4_inside = l4_active && l4_more;
@@ -141,9 +146,14 @@ module tf_eth_parser
     word_ready   <= 1'b0;
     l4_add       <= 1'b0;
 
+    // A frame of any type can end, or be cut by a reset, short of the payload length in its
+    // bytes 16 and 17. We close the payload between frames, because otherwise the next frame's
+    // first byte would still be taken into the old payload's sum, buffer words and checks.
     if (!frame_valid) begin
-      position <= '0;
-      at       <= 42'd1;
+      position   <= '0;
+      at         <= 42'd1;
+      l4_active  <= 1'b0;
+      l4_payload <= 1'b0;
     end else begin
       position <= position + 11'd1;
       at       <= at << 1;
@@ -156,8 +166,6 @@ module tf_eth_parser
         icmp_ok             <= 1'b1;
         port_ok             <= 1'b1;
         ip_sum              <= '0;
-        l4_active           <= 1'b0;
-        l4_payload          <= 1'b0;
         l4_complete         <= 1'b0;
         l4_sum              <= '0;
         request_state       <= REQUEST_HEADER;
