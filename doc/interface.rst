@@ -71,10 +71,12 @@ LED        On while
 ========== ==========================================================================
 ``led[0]`` the crossing clock is present, which means the core PLL is locked and edges
            of the crossing and core clocks were seen within the last 1 us
-``led[1]`` the Ethernet PLL is locked and the Ethernet clock has seen ``rgmii_rxc`` run
-           within the last 2.04 us (255 Ethernet cycles). It shows the PHY's receive
-           clock, not its link, so a PHY that drives a 25 MHz receive clock without a
-           link lights it too, while a 2.5 MHz clock does not
+``led[1]`` the Ethernet PLL is locked and ``rgmii_rxc`` runs, which means the last two
+           toggles of bit 3 of a cycle counter on ``rgmii_rxc``, as seen on the Ethernet
+           clock, were less than 255 Ethernet cycles (2.04 us) apart and the last one is
+           less than 255 cycles old. A 125 MHz or 25 MHz receive clock lights it, at
+           25 MHz within 1.0 us of starting, and a 2.5 MHz clock (a toggle every 3.2 us)
+           never does. It shows the PHY's receive clock, not its link
 ``led[2]`` an L1A reached the core, or a register access was executed in the core or
            management domain, within the last 2^22 - 1 management cycles (168 ms).
            Accesses to the frame domains and the Ethernet page do not count

@@ -128,7 +128,8 @@ module tf_eth
     toggle_seen = '0;
     inband_meta = '0;
     inband_sync = '0;
-    alive_count = '0;
+    alive_count = '1;
+    link_up     = 1'b0;
   end
 
   always_ff @(posedge clk) begin
@@ -137,14 +138,26 @@ module tf_eth
     toggle_seen <= toggle_sync;
     inband_meta <= inband_status;
     inband_sync <= inband_meta;
-    if (toggle_sync[3] != toggle_seen[3]) alive_count <= '0;
-    else if (alive_count != '1) alive_count <= alive_count + 8'd1;
+  end
+
+  // Receive clock alive. Bit 3 of the counter toggles every 8 receive cycles, that is every
+  // 64 ns at 125 MHz, 320 ns at 25 MHz and 3.2 us at 2.5 MHz. We ask for two toggles less than
+  // 255 cycles apart and the last one less than 255 cycles old, because a single toggle would
+  // show a 2.5 MHz clock as running for 2 us out of every 3.2 us. The level leaves from a
+  // register, since it crosses into the management clock.
+  always_ff @(posedge clk) begin
+    if (toggle_sync[3] != toggle_seen[3]) begin
+      alive_count <= '0;
+      link_up     <= alive_count != '1;
+    end else begin
+      if (alive_count != '1) alive_count <= alive_count + 8'd1;
+      else link_up <= 1'b0;
+    end
   end
 
   logic [2:0] received;
 
   assign received = toggle_sync[2:0] ^ toggle_seen[2:0];
-  assign link_up  = alive_count != '1;
 
   // protocol engine
   logic        engine_ready, frame_valid, frame_first, frame_last;
