@@ -15,6 +15,8 @@ LANE_ENABLE = 0x2AAAAAA
 EVENT_IP = 0xC0A80114  # simulation only
 EVENT_HOST_PORT = 40002
 EVENT_MAC = 0x020000000002
+IDENTIFIER = 0x54460001
+ID_READS = 21  # one after each frame that the testbench sends ahead of a request
 
 
 def well_formed():
@@ -35,7 +37,8 @@ def well_formed():
         ("after_reset", 10, [ops.read_op(tfhost.core_register(tfhost.REG_LANE_ENABLE))]),
         ("slow_block", 11, [ops.write_op(0x08000100, list(range(40)))]),
         ("counters", 12, [ops.read_op(tfhost.ETH_COUNTERS["rx_frames"], 8)]),
-    ]
+    ] + [("read_id_%d" % number, 0xA0 + number, [ops.read_op(tfhost.core_register(tfhost.REG_ID))])
+         for number in range(ID_READS)]
 
 
 def words(values):
@@ -139,6 +142,11 @@ def check_replies(path):
     r = results("after_reset")
     if r:
         check(r[0].status == tfhost.STATUS_DONE, "request right after a reset")
+    for number in range(ID_READS):
+        r = results("read_id_%d" % number)
+        if r:
+            check(r[0].status == tfhost.STATUS_DONE and r[0].data == (IDENTIFIER,),
+                  "read_id_%d returns the identifier" % number)
     # requests cut by an Ethernet reset, as their repeats returned them
     r = results("slow_block")
     if r:

@@ -126,6 +126,11 @@ mkdir -p "$build/fast"
 cp "$build/requests.txt" "$build/fast/"
 run fast_clock pass "$build/fast" --fast-receive-clock --prompt-derandomizer
 
+# a request as the first frame after configuration, in random power-up states
+mkdir -p "$build/power_up"
+cp "$build/requests.txt" "$build/power_up/"
+run power_up pass "$build/power_up" --power-up-states=16
+
 # planted faults: the receive model flips one bit of every frame from the board, a derandomizer
 # that sends words without a credit, and a reply file with one wrong data word
 mkdir -p "$build/fault"

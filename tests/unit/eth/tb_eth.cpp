@@ -32,6 +32,7 @@ const Bytes kHostMac = {0x02, 0x00, 0x00, 0x00, 0x00, 0x02};
 const Bytes kOtherMac = {0x02, 0x00, 0x00, 0x00, 0x00, 0x07};
 constexpr uint32_t kBoardIp = 0xC0A8010A;  // defaults of the design, simulation only
 constexpr uint32_t kHostIp = 0xC0A80114;
+constexpr uint32_t kIdentifier = 0x54460001;
 constexpr uint16_t kHostPort = 40000;
 constexpr uint16_t kEventHostPort = 40002;
 constexpr uint16_t kRequestPort = 50001;
@@ -703,12 +704,49 @@ uint32_t word_at(const Bytes &payload, size_t index) { return 4 * index + 4 <= p
 
 }  // namespace
 
+// A read of ID as the first frame after configuration, once per power-up state. Registers
+// without a configuration value start from random values drawn with the state's seed.
+int first_request(VerilatedContext &context, Requests &requests, int states) {
+  uint64_t passed = 0, failed = 0;
+  for (int state = 1; state <= states; state++) {
+    context.randReset(2);
+    context.randSeed(state);
+    Bench b(&context);
+    b.bridge.memory[0x00000000] = kIdentifier;
+    b.run(20);
+    b.reset(50);
+    b.run(kPhyResetCycles + 10);
+    Bytes reply = transact(b, requests, "read_id_0");
+    b.check(word_at(reply, 3) == kIdentifier, "power-up state %d: first frame, a read of ID: %s", state,
+            reply.empty() ? "no reply" : ("reply " + to_hex(reply)).c_str());
+    Bytes read = {0x54, 0x46, 0x00, 0xC0, 0x10, 0x01, 0x00, 0x00, 0x10, 0x00, 0x01, 0x14};
+    requests.packets["ignored_0"] = {0xC0, read};
+    Bytes counter = transact(b, requests, "ignored_0");
+    b.check(word_at(counter, 3) == 0, "power-up state %d: RX_IGNORED %u after the first request, expected 0", state,
+            word_at(counter, 3));
+    passed += b.passed;
+    failed += b.failed;
+  }
+  std::printf("%llu passed, %llu failed\n", (unsigned long long)passed, (unsigned long long)failed);
+  return failed ? 1 : 0;
+}
+
 int main(int argc, char **argv) {
   VerilatedContext context;
   context.commandArgs(argc, argv);
   std::string folder = argc > 1 ? argv[1] : ".";
 
   Requests requests;
+  for (int i = 2; i < argc; i++) {
+    std::string option = argv[i];
+    if (option.rfind("--power-up-states=", 0) == 0) {
+      if (!requests.load(folder + "/requests.txt")) {
+        std::printf("FAIL: no requests in %s/requests.txt\n0 passed, 1 failed\n", folder.c_str());
+        return 1;
+      }
+      return first_request(context, requests, std::stoi(option.substr(18)));
+    }
+  }
   Bench b(&context);
   std::string coverage_file;
   for (int i = 2; i < argc; i++) {
@@ -1358,6 +1396,61 @@ int main(int argc, char **argv) {
     requests.packets["event_errors"] = {0x50, read};
     Bytes counter = transact(b, requests, "event_errors");
     b.check(word_at(counter, 3) == 3, "event errors counted (a bad header and two resets): %u", word_at(counter, 3));
+  }
+
+  // A read of ID after each frame that ends short of its IPv4 total length or has no IPv4
+  // header. The lengths give every remainder modulo 4 of the bytes after byte 33.
+  b.bridge.memory[0x00000000] = kIdentifier;
+  int id_reads = 0, ignored_reads = 0;
+  auto ignored_count = [&]() -> int64_t {
+    Bytes read = {0x54, 0x46, 0x00, uint8_t(0xC0 + ignored_reads), 0x10, 0x01, 0x00, 0x00, 0x10, 0x00, 0x01, 0x14};
+    std::string name = "ignored_" + std::to_string(ignored_reads++);
+    requests.packets[name] = {read[3], read};
+    Bytes answer = transact(b, requests, name);
+    return answer.size() == 16 && word_at(answer, 1) == 0x10010000 ? int64_t(word_at(answer, 3)) : -1;
+  };
+  int64_t ignored = ignored_count();
+  auto read_id_after = [&](const std::string &what, int ignored_frames) {
+    std::string name = "read_id_" + std::to_string(id_reads++);
+    Bytes reply = transact(b, requests, name);
+    b.check(word_at(reply, 3) == kIdentifier, "read of ID after %s: %s", what.c_str(),
+            reply.empty() ? "no reply" : ("reply " + to_hex(reply)).c_str());
+    int64_t now = ignored_count();
+    b.check(ignored >= 0 && now == ignored + ignored_frames,
+            "RX_IGNORED over %s and the read of ID: %lld to %lld, expected %d more", what.c_str(), (long long)ignored,
+            (long long)now, ignored_frames);
+    ignored = now;
+  };
+  for (size_t length = 60; length <= 67; length++) {
+    Bytes payload;
+    for (size_t i = 14; i < length; i++) payload.push_back(uint8_t(i - 14));  // IPv4 total length 0x0203
+    b.send(ethernet(Bytes(6, 0xFF), kHostMac, 0x88B5, payload));
+    read_id_after("a broadcast frame of ethertype 0x88B5 and " + std::to_string(length) + " bytes", 1);
+  }
+  for (size_t length = 61; length <= 65; length++) {
+    Bytes request = request_frame(Bytes(100, 0x5A));
+    b.send(Bytes(request.begin(), request.begin() + length));
+    read_id_after("an IPv4 frame of " + std::to_string(length) + " bytes and total length 128", 1);
+  }
+
+  // A frame cut by a reset while it streams to the parser, some ten bytes past byte 33. We cut
+  // at eight times a cycle apart to meet every remainder modulo 4, and we cut an echo
+  // request, so that an echo reply shows a reset that came too late.
+  for (int delay = 40; delay < 48; delay++) {
+    size_t sent = b.transmitted.size();
+    b.send(icmp_echo(0x4249, uint16_t(delay), 400));
+    b.run_until([&] { return b.receive_idle(); }, 5000);
+    b.run(delay);
+    b.reset(3);
+    b.run(1000);
+    bool echoed = false;
+    for (size_t i = sent; i < b.transmitted.size(); i++) {
+      const Bytes &d = b.transmitted[i].data;
+      echoed |= d.size() > 23 && get16(d, 12) == 0x0800 && d[23] == 1;
+    }
+    std::string what = "an echo request cut by a reset " + std::to_string(delay) + " cycles after the frame left the PHY";
+    b.check(!echoed, "%s: answered, so not cut", what.c_str());
+    read_id_after(what, 0);
   }
 
   // every frame but the cut ones had a good preamble, FCS and gap
