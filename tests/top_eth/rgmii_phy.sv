@@ -50,6 +50,10 @@ module rgmii_phy #(
     send_valid.push_back(valid);
   endtask
 
+  // receive clock as the testbench sets it, with no frame waiting
+  int receive_half_ps = HALF_PS;
+  bit receive_clock_on = 1'b1;
+
   // Between frames the data carries the in-band status: link up, 1000 Mb/s, full duplex.
   initial begin
     byte unsigned current;
@@ -63,10 +67,10 @@ module rgmii_phy #(
     halves = 0;
     forever begin
       int half;
-      half = HALF_PS - ((halves % SHORTEN_EVERY) == 0 ? 1 : 0);
+      half = receive_half_ps - ((halves % SHORTEN_EVERY) == 0 ? 1 : 0);
       halves++;
       #(half / 2);
-      if (!reset_n) begin
+      if (!reset_n || !receive_clock_on) begin
         #(half - half / 2);
         continue;
       end

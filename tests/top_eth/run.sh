@@ -25,19 +25,21 @@ planted_caught() {
 # simulated time, so the block checks run beside it. SHORT has 4,000 crossings of readout.
 # LONG adds a CSC local table and two window tables, reads back every table written in full
 # (all ten rank copies), and has eight random blocks per kind and 60,000 crossings of readout.
+# The block run of SHORT and the local table run of LONG also watch led[1] while the PHY's
+# receive clock stops and runs at 2.5, 25 and 125 MHz, about 70 us of simulated time.
 if [ "$mode" = SHORT ]; then
   launch tables +ethernet_rank +traffic=300 +time_limit_us=1500
   throttle
   launch port +check_repeat +check_readout +check_clock +readout_crossings=4000 +traffic=300 +time_limit_us=1500
   throttle
-  launch blocks +mode=blocks +check_tables +ethernet_rank +random_blocks=1 +time_limit_us=1000
+  launch blocks +mode=blocks +check_tables +check_receive_clock +ethernet_rank +random_blocks=1 +time_limit_us=1000
   throttle
   launch planted +mode=planted +check_tables +plant_table_error +random_blocks=0 +time_limit_us=200
   wait
   names="tables port blocks"
 else
-  launch tables_local +check_tables +ethernet_local=1 +readback +random_blocks=8 +traffic=1000 \
-    +time_limit_us=8000
+  launch tables_local +check_tables +check_receive_clock +ethernet_local=1 +readback +random_blocks=8 \
+    +traffic=1000 +time_limit_us=8000
   throttle
   launch tables_rank +check_tables +ethernet_windows=2 +ethernet_rank +rank_copies=10 +readback \
     +random_blocks=8 +traffic=1000 +time_limit_us=8000

@@ -1479,10 +1479,117 @@ module tb_top_eth;
           $sformatf("before %s, after %s", ns(reference_latency), ns(result.latency_first)));
   endtask
 
+  //--------------------------------------------------------------------------------------------
+  // led[1] against the PHY's receive clock
+
+  localparam logic [31:0] ETH_STATUS = 32'h1000_0108;
+  localparam longint      LED_SAMPLE = 10_000;
+
+  longint receive_edge_time = 0;
+
+  always @(posedge rgmii_rxc or negedge rgmii_rxc) receive_edge_time = $time;
+
+  // the receive clock at a half period, from its first edge after the call
+  task automatic receive_clock_start(input int half_ps, output longint started);
+    phy.receive_half_ps = half_ps;
+    phy.receive_clock_on = 1'b1;
+    @(rgmii_rxc);
+    started = $time;
+  endtask
+
+  task automatic receive_clock_stop(output longint stopped);
+    phy.receive_clock_on = 1'b0;
+    #(2 * phy.receive_half_ps);
+    stopped = receive_edge_time;
+  endtask
+
+  // led[1] sampled for a while: time lit, the first time lit and the first time dark after
+  // that, each -1 when none
+  task automatic watch_led(input longint duration, output longint lit, output longint first_lit,
+                           output longint dark_after);
+    longint finish;
+    finish = $time + duration;
+    lit = 0;
+    first_lit = -1;
+    dark_after = -1;
+    while ($time < finish) begin
+      if (led[1]) begin
+        lit += LED_SAMPLE;
+        if (first_lit < 0) first_lit = $time;
+      end else if (first_lit >= 0 && dark_after < 0) begin
+        dark_after = $time;
+      end
+      #(LED_SAMPLE);
+    end
+  endtask
+
+  task automatic wait_led_dark(input longint limit, output longint dark);
+    longint finish;
+    finish = $time + limit;
+    while (led[1] && $time < finish) #(LED_SAMPLE);
+    dark = led[1] ? -1 : $time;
+  endtask
+
+  task automatic receive_clock_checks;
+    logic [31:0] status, eth_status;
+    longint      started, stopped, lit, first_lit, dark_after, dark;
+    int          gigabit_half;
+
+    gigabit_half = phy.receive_half_ps;
+
+    read_register(MGMT_STATUS, status);
+    check(status[3] && led[1], "led[1] on with a 125 MHz receive clock",
+          $sformatf("Ethernet PLL lock %0d, led[1] %0d", status[3], led[1]));
+
+    // stopped
+    receive_clock_stop(stopped);
+    wait_led_dark(5_000_000, dark);
+    check(dark >= 0 && dark - stopped <= 2_300_000, "led[1] off after the 125 MHz receive clock stops",
+          choose(dark >= 0, $sformatf("dark %s after the last edge, limit 2.30 us", us(dark - stopped)),
+                 "still lit 5 us after the last edge"));
+    #(3_000_000);
+
+    // 2.5 MHz, a PHY at 10 Mb/s
+    receive_clock_start(200_000, started);
+    watch_led(30_000_000, lit, first_lit, dark_after);
+    check(lit == 0, "led[1] dark with a 2.5 MHz receive clock",
+          choose(lit == 0, "dark for 30 us from the first edge",
+                 $sformatf("lit for %s of 30 us, first %s after the first edge", us(lit), us(first_lit - started))));
+    receive_clock_stop(stopped);
+    wait_led_dark(5_000_000, dark);
+    #(3_000_000);
+
+    // 25 MHz, a PHY at 100 Mb/s or without a link
+    receive_clock_start(20_000, started);
+    watch_led(6_000_000, lit, first_lit, dark_after);
+    check(led[1] && first_lit >= 0 && first_lit - started <= 1_000_000 && dark_after < 0,
+          "led[1] on with a 25 MHz receive clock",
+          choose(first_lit >= 0, $sformatf("lit %s after the first edge, limit 1.00 us, %s within 6 us", us(first_lit - started),
+                                           choose(dark_after < 0, "steady", $sformatf("dark again %s after it", us(dark_after - started)))),
+                 "dark for 6 us from the first edge"));
+    receive_clock_stop(stopped);
+    wait_led_dark(5_000_000, dark);
+    check(dark >= 0 && dark - stopped <= 2_300_000, "led[1] off after the 25 MHz receive clock stops",
+          choose(dark >= 0, $sformatf("dark %s after the last edge, limit 2.30 us", us(dark - stopped)),
+                 "still lit 5 us after the last edge"));
+    #(3_000_000);
+
+    // 125 MHz again, and the port answers
+    receive_clock_start(gigabit_half, started);
+    watch_led(4_000_000, lit, first_lit, dark_after);
+    read_register(ETH_STATUS, eth_status);
+    check(led[1] && first_lit >= 0 && first_lit - started <= 1_000_000 && dark_after < 0 && eth_status[0],
+          "led[1] on with the 125 MHz receive clock back",
+          $sformatf("lit %s after the first edge, %s within 4 us, Ethernet STATUS bit 0 %0d",
+                    choose(first_lit >= 0, us(first_lit - started), "never"),
+                    choose(dark_after < 0, "steady", "dark again"), eth_status[0]));
+  endtask
+
   initial begin
     start_up();
     ethernet_loads();
     if ($test$plusargs("check_tables")) table_checks();
+    if ($test$plusargs("check_receive_clock")) receive_clock_checks();
     if (mode != "planted" && mode != "blocks") begin
       dt_settings();
       lane_settings();
