@@ -169,11 +169,22 @@ module tf_readout
                        && register == REG_INJECT_CONTROL && request_data[0];
   assign spy_read       = request && spy_hit && !request_write;
 
+  // A play start arms the spy in the cycle before crossing 0's output word, so spy entry c
+  // holds image crossing c. The word leaves the core WORD_LATENCY cycles after its slot 0.
+  localparam int WORD_LATENCY = FRONT_LATE + MATCH_DELAY + TRACKS_DEPTH;
+
+  logic [WORD_LATENCY-2:1] play_arm;  // bit k is cycle k after crossing 0's slot 0
+
+  always_ff @(posedge clk) begin
+    if (rst) play_arm <= '0;
+    else     play_arm <= {play_arm[WORD_LATENCY-3:1], inject_started && inject_control[1]};
+  end
+
   always_ff @(posedge clk) begin
     inject_write <= request && inject_hit && request_write;
     inject_read  <= request && inject_hit && !request_write;
     spy_arm      <= (request && register_hit && request_write && register == REG_SPY_CONTROL
-                     && request_data[0]) || (inject_started && inject_control[1]);
+                     && request_data[0]) || play_arm[WORD_LATENCY-2];
   end
 
   tf_readout_inject inject (

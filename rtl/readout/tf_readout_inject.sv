@@ -10,7 +10,7 @@ module tf_readout_inject (
 
   input  logic                 enable,
   input  logic                 restart,      // play from crossing 0 at the next crossing
-  output logic                 started,      // crossing 0 of a restart is loaded
+  output logic                 started,      // high in the slot 0 that presents crossing 0
   output logic                 inject_enable,
   output logic [25:0][6:0]     inject_frame,
 
