@@ -196,9 +196,10 @@ Address    Name                Bits   Access Reset   Meaning
 0x05000002 ZERO_SUPPRESSION    0      RW     config  1 writes present stubs and nonzero
                                                      candidates only, 1
 0x05000003 INJECT_CONTROL      8:0    RW     config  0 play the injection buffer, 1 arm the
-                                                     spy buffer when play starts, 8 (read)
-                                                     injected frames in use. A write with
-                                                     bit 0 set restarts play at crossing 0
+                                                     spy buffer for image crossings 0 to 511
+                                                     when play starts, 8 (read) injected
+                                                     frames in use. A write with bit 0 set
+                                                     restarts play at crossing 0
 0x05000004 SPY_CONTROL         25:0   RW     core    a write with bit 0 set arms the spy. Read
                                                      0 capturing, 25:16 words captured
 0x05000008 EVENT_NUMBER        23:0   R      core    number of the last L1A, 0 after EC0
@@ -238,8 +239,10 @@ Address                Bits  Access Contents
 While ``INJECT_CONTROL`` bit 0 is set, the injection buffer replaces all 26 lanes with its
 frames and marks every lane as up, playing crossings 0 to 511 in a loop. The frames are
 sent as written, so a wrong parity bit is a lane error. The core still needs ``in_run``,
-so injected stubs count only after a RESYNC and the release. The spy buffer, once armed,
-stores the next 512 output words and stops.
+so injected stubs count only after a RESYNC and the release. The spy buffer, once armed
+through ``SPY_CONTROL``, stores the next 512 output words and stops. When play starts with
+``INJECT_CONTROL`` bit 1 set, spy entry c holds the output word of image crossing c (0 to
+511), provided play started after the release.
 
 The L1A crossing of ``L1A_LATENCY`` is the most recent crossing whose stubs had entered the
 L1 pipeline two core cycles before the L1A reached the core. For given cables and
@@ -591,8 +594,10 @@ between lane and injected frames at the end of slot 2. A crossing is therefore n
 of both. When play starts (bit 0 set, or a write with bit 0 set while playing) the first
 injected crossing is buffer crossing 0. The matrix keeps its previous-crossing stubs
 across the switch, so the first injected crossing is compared with the last lane
-crossing. A host write to the buffer entry being played leaves that crossing's frames
-undefined. A host read of the spy entry being captured returns the old or the new word.
+crossing. The spy arm of a play start follows crossing 0 through the trigger path and takes
+effect one core cycle before that crossing's output word, so it overrides a ``SPY_CONTROL``
+arm written in between. A host write to the buffer entry being played leaves that crossing's
+frames undefined. A host read of the spy entry being captured returns the old or the new word.
 
 Host writes to a buffer take effect at once, and host reads of the injection buffer use
 the slots that the player leaves free.

@@ -189,9 +189,7 @@ from `flow/report.py`; the later commits change only records and documents.
    take, drain and phase decisions are eight logic levels deep and failed the Ethernet clock
    on one seed of the seventh run.
 14. **The readout-rate and play benches run below tf_top**, with the lanes, SRAM pins and
-   clock controller absent or modelled; the spy is checked at the core output. After a spy
-   armed by the play start, spy entries 0 to 4 hold lane words and image crossings 507 to 511
-   are not captured.
+   clock controller absent or modelled; the spy is checked at the core output.
 15. **The model's geometry is a toy.** The windows are trained on another seed than the
    efficiency events, but on the same geometry.
 16. **Lane settings and counters are readable only while their clock runs**, since the lane
