@@ -493,17 +493,23 @@ module tb_play;
     return out_cycle.size();
   endfunction
 
+  // Index of the output word of image crossing 0 of the play that started at a core cycle.
+  function automatic int image_start_word(input longint play_start);
+    foreach (out_cycle[index]) if (out_cycle[index] >= play_start && out_source[index] == 0) return index;
+    return out_cycle.size();
+  endfunction
+
   function automatic bit spy_equal(input logic [59:0] spy [IMAGE_CROSSINGS], input int start);
     if (start < 0 || start + IMAGE_CROSSINGS > out_log.size()) return 1'b0;
     for (int entry = 0; entry < IMAGE_CROSSINGS; entry++) if (spy[entry] != out_log[start + entry]) return 1'b0;
     return 1'b1;
   endfunction
 
-  // The spy is armed in the cycle after its request reaches the readout, or when injected
-  // crossing 0 is loaded, and then takes every output word from the cycle after.
-  task automatic spy_check(input string name, input longint arm_cycle);
+  // Armed through SPY_CONTROL, the spy starts with the first output word after the arm.
+  // Armed by a play start, it starts with the word of image crossing 0.
+  task automatic spy_check(input string name, input int start, input string from);
     logic [59:0] spy [IMAGE_CROSSINGS];
-    int          start, found, lane_words, first_injected, high_bits;
+    int          found, lane_words, first_injected, high_bits;
     string       detail;
     if (link_count() != 2 * IMAGE_CROSSINGS + 1) begin
       check(1'b0, name, $sformatf("%0d spy words from the host, expected %0d", link_count() - 1, 2 * IMAGE_CROSSINGS));
@@ -514,18 +520,17 @@ module tb_play;
       spy[entry] = {28'(link_value(2 * entry + 1)), 32'(link_value(2 * entry))};
       if (link_value(2 * entry + 1) >> 28 != 0) high_bits++;
     end
-    start = first_word_after(arm_cycle + 2);
     found = -1;
     for (int shift = -8; shift <= 8; shift++) if (found < 0 && spy_equal(spy, start + shift)) found = start + shift;
     lane_words = 0;
     first_injected = -1;
-    if (start + IMAGE_CROSSINGS <= out_log.size()) begin
+    if (start >= 0 && start + IMAGE_CROSSINGS <= out_log.size()) begin
       for (int entry = 0; entry < IMAGE_CROSSINGS; entry++) begin
         if (out_source[start + entry] < 0) lane_words++;
         else if (first_injected < 0 && out_source[start + entry] == 0) first_injected = entry;
       end
     end
-    detail = $sformatf("512 words against the core output from word %0d (armed at cycle %0d)", start, arm_cycle);
+    detail = $sformatf("512 words against the core output from word %0d (%s)", start, from);
     if (found == start) detail = {detail, $sformatf(", equal; %0d of them from lane crossings, injected crossing 0 in entry %0d",
                                                     lane_words, first_injected)};
     else if (found >= 0) detail = {detail, $sformatf(", equal only from word %0d", found)};
@@ -670,9 +675,11 @@ module tb_play;
         // the latest SPY_CONTROL write
         "spy": begin
           if (link_value(2 * IMAGE_CROSSINGS) == 0)
-            spy_check("spy after a play start", plays > 0 ? play_cycle[plays - 1] : -1);
+            spy_check("spy after a play start", plays > 0 ? image_start_word(play_cycle[plays - 1]) : -1,
+                      $sformatf("image crossing 0 of the play at cycle %0d", plays > 0 ? play_cycle[plays - 1] : -1));
           else
-            spy_check("spy armed by SPY_CONTROL", spy_arm_cycle + 1);
+            spy_check("spy armed by SPY_CONTROL", first_word_after(spy_arm_cycle + 3),
+                      $sformatf("armed at cycle %0d", spy_arm_cycle + 1));
           link_send($sformatf("ok %0d", $time));
         end
         "plant": begin
