@@ -137,6 +137,9 @@
 
   stuck_t stuck [$];
 
+  // lane words sent in place of the stream's, by k * LANES + lane
+  logic [13:0] word_override [longint];
+
   function automatic logic [11:0] link_id(input int lane);
     return {6'(1 + lane / 3), 6'(lane)};
   endfunction
@@ -157,6 +160,7 @@
       return lane_frames(link_id(lane));
     end
     word = stream_word(lane, runs[current].base + k - runs[current].first_idle - 129);
+    if (word_override.exists(k * LANES + lane)) word = word_override[k * LANES + lane];
     foreach (stuck[index])
       if (stuck[index].lane == lane && k >= stuck[index].first && k <= stuck[index].last)
         word = {14{stuck[index].level}};

@@ -142,6 +142,9 @@
   logic [59:0] pin_words [RING];
   int          pin_index [RING];
 
+  // BXN_OFFSET as written less the model's own, added to the BX number that the model takes
+  int bxn_shift = 0;
+
   // BX number of the crossing whose frame 1 is released in the cycle of RELEASE plus 3 i: the
   // release counts core cycles from the resync strobe, six core cycles after the RESYNC edge,
   // and the core holds the BX number of the crossing two crossings back (doc/resets.rst)
@@ -170,7 +173,7 @@
         frame2[lane] = 8'(sent[6:0]);
         if (sent == '0 || sent == '1) model_down[lane] = 1'b1;
       end
-      expected_words[model_next % RING] = 60'(model_step(frame1, frame2, int'(up), expected_bx(run, model_next)));
+      expected_words[model_next % RING] = 60'(model_step(frame1, frame2, int'(up), expected_bx(run, model_next) + bxn_shift));
       model_next++;
     end
     word = expected_words[index % RING];
