@@ -77,12 +77,16 @@ if [ "$mode" = SHORT ]; then
       +model_tables="$bad_tables" +time_limit_us=100
     launch late_lane +mode=quick +traffic=120 +release="$release" +output_start="$output_start" \
       +fault_late_lane +time_limit_us=100
+    launch readout +mode=readout +release="$release" +output_start="$output_start" +time_limit_us=700
     wait
     tally bad_model_tables fail
     tally late_lane fail
+    tally readout pass
   fi
 else
   launch main +mode=long +traffic=8000 +time_limit_us=1500
+  throttle
+  launch readout +mode=readout +time_limit_us=900
   throttle
 
   # the latest lane 270 ns behind the earliest, a CSC lane (11) and then a DT lane (22)
@@ -102,6 +106,7 @@ else
   done
   wait
   tally main pass
+  tally readout pass
   for name in "${sweeps[@]}"; do tally "$name" pass; done
   for edge in 0 1 2 3 4 5 6; do tally "relock_$edge" pass; done
 

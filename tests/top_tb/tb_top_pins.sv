@@ -767,6 +767,460 @@ module tb_top_pins;
     check_latency({name, ", latency after it"}, relock_run, first.latency_first);
   endtask
 
+  // checks 10 and 11: the spy armed by the play start, and the BX mismatch and valid track
+  // counters (doc/interface.rst, Readout registers and buffers, Status and counters)
+  localparam logic [31:0] BXN_OFFSET_REGISTER = 32'h0000_0003;
+  localparam logic [31:0] BX_MISMATCH_REGISTER = 32'h0000_0020;
+  localparam logic [31:0] VALID_TRACK_REGISTER = 32'h0000_0030;
+  localparam logic [31:0] INJECT_CONTROL_REGISTER = 32'h0500_0003;
+  localparam logic [31:0] SPY_CONTROL_REGISTER = 32'h0500_0004;
+  localparam logic [31:0] SPY_BUFFER = 32'h0502_0000;
+  localparam logic [31:0] MGMT_CONTROL = 32'h1000_0001;
+  localparam int IMAGE_CROSSINGS = 512;
+  localparam int COUNTERS = STUBS + 3;
+  localparam int COUNTER_CROSSINGS = 256;
+  localparam int QUIET_CROSSINGS = 800;
+  localparam int BXN_OFFSET_SETTING = 3;
+  localparam int PLAY_START = 40;
+  localparam logic [13:0] EMPTY_WORD = 14'h0080;
+
+  function automatic logic [31:0] counter_address(input int counter);
+    return counter < STUBS ? BX_MISMATCH_REGISTER + 32'(counter) : VALID_TRACK_REGISTER + 32'(counter - STUBS);
+  endfunction
+
+  function automatic string counter_name(input int counter);
+    return counter < STUBS ? $sformatf("BX_MISMATCH %0d", counter) : $sformatf("VALID_TRACK %0d", counter - STUBS);
+  endfunction
+
+  // What the core takes in each data crossing of the latest run, from the first slot 0 with
+  // in_run, for the model's reference of a run with injected crossings.
+  localparam int SEEN = 2048;
+  logic [LANES-1:0][6:0] seen_frame1 [SEEN], seen_frame2 [SEEN];
+  logic [LANES-1:0]      seen_up [SEEN];
+  bit                    seen_injected [SEEN];
+  logic [59:0]           seen_word [SEEN];
+  int                    seen = 0;
+  bit                    watch_core = 1'b0, taking = 1'b0;
+
+  always @(posedge dut.core_clk) begin
+    if (watch_core && dut.in_slot == 2'd0) begin
+      if (!dut.in_run) seen = 0;
+      taking = dut.in_run && seen < SEEN;
+      if (taking) begin
+        seen_frame1[seen] = dut.in_frame;
+        seen_injected[seen] = dut.inject_enable;
+      end
+    end
+    if (watch_core && dut.in_slot == 2'd1 && taking) begin
+      seen_frame2[seen] = dut.in_frame;
+      seen_up[seen] = dut.in_lane_up;
+      seen++;
+      taking = 1'b0;
+    end
+  end
+
+  task automatic model_seen(input run_t run);
+    model_reset();
+    for (int index = 0; index < seen; index++) begin
+      byte unsigned frame1 [LANES], frame2 [LANES];
+      for (int lane = 0; lane < LANES; lane++) begin
+        frame1[lane] = 8'(seen_frame1[index][lane]);
+        frame2[lane] = 8'(seen_frame2[index][lane]);
+      end
+      seen_word[index] = 60'(model_step(frame1, frame2, int'(seen_up[index]), expected_bx(run, index) + bxn_shift));
+    end
+  endtask
+
+  // injection image, loaded by backdoor
+  logic [13:0] image [IMAGE_CROSSINGS * LANES];
+
+  for (genvar pair = 0; pair < LANES / 2; pair++) begin : injection_pairs
+    task automatic load;
+      for (int c = 0; c < IMAGE_CROSSINGS; c++)
+        dut.readout.inject.g_pair[pair].words[c] = {image[c * LANES + 2 * pair + 1], image[c * LANES + 2 * pair]};
+    endtask
+  end
+
+  task automatic load_image;
+    for (int c = 0; c < IMAGE_CROSSINGS; c++)
+      for (int lane = 0; lane < LANES; lane++) image[c * LANES + lane] = stream_word(lane, stream_crossings / 2 + c);
+    injection_pairs[0].load();
+    injection_pairs[1].load();
+    injection_pairs[2].load();
+    injection_pairs[3].load();
+    injection_pairs[4].load();
+    injection_pairs[5].load();
+    injection_pairs[6].load();
+    injection_pairs[7].load();
+    injection_pairs[8].load();
+    injection_pairs[9].load();
+    injection_pairs[10].load();
+    injection_pairs[11].load();
+    injection_pairs[12].load();
+  endtask
+
+  function automatic bit any_candidate(input logic [59:0] word, input int candidate);
+    return word[59 - 7 * candidate -: 7] != '0 || word[38 - candidate] || word[29 - 10 * candidate -: 10] != '0;
+  endfunction
+
+  // check 10: INJECT_CONTROL written with 3 while lane data flows, and spy entry c against the
+  // model's output word of image crossing c as the core took it
+  task automatic spy_checks;
+    longint      k;
+    int          run_number, first, wrong_frames, wrong, shift, candidates, repeats, high_bits, played;
+    int          expected [COUNTERS];
+    logic [31:0] control, low, high, counts [COUNTERS];
+    logic [2:0]  statuses [COUNTERS];
+    logic [59:0] spy [IMAGE_CROSSINGS];
+    string       detail;
+
+    // The lanes carry the stream until well into the play and the empty word after it, so
+    // that the counters stand still once play has stopped.
+    load_image();
+    watch_core = 1'b1;
+    resync(k);
+    run_number = runs.size() - 1;
+    for (int index = PLAY_START + 200; index < PLAY_START + 1200; index++)
+      for (int lane = 0; lane < LANES; lane++)
+        word_override[(runs[run_number].first_idle + 129 + index) * LANES + lane] = EMPTY_WORD;
+    wait_until(crossing_time(k + SENDER_LATENCY + 129 + PLAY_START));
+    write_register(INJECT_CONTROL_REGISTER, 3);
+    wait_crossings(IMAGE_CROSSINGS + 3 * LIMIT_CROSSINGS + 20);
+    read_register(SPY_CONTROL_REGISTER, control);
+    write_register(INJECT_CONTROL_REGISTER, 0);
+    drain();
+    watch_core = 1'b0;
+    read_counters(counts, statuses);
+    high_bits = 0;
+    for (int entry = 0; entry < IMAGE_CROSSINGS; entry++) begin
+      read_register(SPY_BUFFER + 32'(2 * entry), low);
+      read_register(SPY_BUFFER + 32'(2 * entry + 1), high);
+      spy[entry] = {high[27:0], low};
+      if (high[31:28] != '0) high_bits++;
+    end
+
+    // where play started, and the frames of every image crossing at the core input
+    model_seen(runs[run_number]);
+    first = -1;
+    for (int index = 0; index < seen && first < 0; index++) if (seen_injected[index]) first = index;
+    wrong_frames = 0;
+    candidates = 0;
+    repeats = 0;
+    for (int c = 0; c < IMAGE_CROSSINGS; c++) begin
+      int index;
+      index = first + c;
+      if (first < 0 || index >= seen || !seen_injected[index]) begin
+        wrong_frames++;
+        continue;
+      end
+      for (int lane = 0; lane < LANES; lane++)
+        if ({seen_frame1[index][lane], seen_frame2[index][lane]} != image[c * LANES + lane]) begin
+          wrong_frames++;
+          break;
+        end
+      if (any_candidate(seen_word[index], 0)) candidates++;
+      if (c > 0 && seen_word[index] == seen_word[index - 1]) repeats++;
+    end
+    check(first > 0 && wrong_frames == 0 && repeats == 0, "10 image at the core input",
+          $sformatf("play started at data crossing %0d, %0d of %0d image crossings taken otherwise, %0d with a candidate, %0d output words equal to the one before",
+                    first, wrong_frames, IMAGE_CROSSINGS, candidates, repeats));
+
+    // entry c against image crossing c, and else the shift at which the spy agrees
+    wrong = 0;
+    for (int c = 0; c < IMAGE_CROSSINGS; c++)
+      if (first < 0 || first + c >= seen || spy[c] != seen_word[first + c]) wrong++;
+    detail = $sformatf("SPY_CONTROL %h, %0d of %0d entries differ from the output word of their image crossing", control,
+                       wrong, IMAGE_CROSSINGS);
+    if (wrong > 0 && first >= 0) begin
+      for (shift = -12; shift <= 12; shift++) begin
+        bit same;
+        same = 1'b1;
+        for (int c = 0; c < IMAGE_CROSSINGS && same; c++) begin
+          int index;
+          index = first + c + shift;
+          if (index < 0 || index >= seen || spy[c] != seen_word[index]) same = 1'b0;
+        end
+        if (same) break;
+      end
+      if (shift < 0)
+        detail = {detail, $sformatf(", the spy holds the output words from %0d crossings before image crossing 0: entries 0 to %0d hold lane words and image crossings %0d to %0d are not captured",
+                                    -shift, -shift - 1, IMAGE_CROSSINGS + shift, IMAGE_CROSSINGS - 1)};
+      else if (shift <= 12)
+        detail = {detail, $sformatf(", the spy holds the output words from image crossing %0d on", shift)};
+      else
+        detail = {detail, ", and no shift of up to 12 crossings makes them agree"};
+    end
+    if (high_bits > 0) detail = {detail, $sformatf(", %0d upper halves with bits above 27", high_bits)};
+    check(control == 32'(IMAGE_CROSSINGS) << 16 && wrong == 0 && high_bits == 0, "10 spy armed by the play start",
+          detail);
+
+    // counts of the run, lane and played crossings alike, against the model's output words
+    foreach (expected[counter]) expected[counter] = 0;
+    played = 0;
+    for (int index = 0; index < seen; index++) begin
+      logic [STUBS-1:0]      present, cleared;
+      logic [STUBS-1:0][1:0] bxn;
+      stubs_of(seen_frame1[index], seen_frame2[index], seen_up[index], present, cleared, bxn);
+      for (int stub = 0; stub < STUBS; stub++) if (present[stub] && bxn[stub] != seen_word[index][35:34]) expected[stub]++;
+      for (int candidate = 0; candidate < 3; candidate++)
+        if (any_candidate(seen_word[index], candidate)) expected[STUBS + candidate]++;
+      if (seen_injected[index]) played++;
+    end
+    wrong = 0;
+    foreach (counts[counter]) if (statuses[counter] != 3'd0 || counts[counter] != 32'(expected[counter])) wrong++;
+    check(seen < SEEN && wrong == 0, "11 counts of a run with played crossings",
+          $sformatf("%0d data crossings, %0d of them played; %0d of %0d counters differ from the bench's counts; read (bench): %s",
+                    seen, played, wrong, COUNTERS, counts_text(counts, statuses, expected)));
+  endtask
+
+  // data bits of a lane word changed, each frame's parity kept right or wrong as it was
+  function automatic logic [13:0] change_data(input logic [13:0] word, input logic [11:0] mask,
+                                              input logic [11:0] value);
+    logic [11:0] data, changed;
+    data = {word[13:8], word[6:1]};
+    changed = (data & ~mask) | (value & mask);
+    return {changed[11:6], word[7] ^ ^(data[11:6] ^ changed[11:6]), changed[5:0], word[0] ^ ^(data[5:0] ^ changed[5:0])};
+  endfunction
+
+  // lane and lane word bits of each stub's BXN and of its valid bit or quality
+  function automatic int stub_lane(input int stub);
+    return stub < CSC_STUBS ? 3 * stub + 2 : CSC_LANES + 2 * (stub - CSC_STUBS) + 1;
+  endfunction
+
+  function automatic int bxn_bit(input int stub);
+    return stub < CSC_STUBS ? 4 : 2;
+  endfunction
+
+  function automatic logic [11:0] presence_bits(input int stub);
+    return stub < CSC_STUBS ? 12'h008 : 12'h070;
+  endfunction
+
+  // A frame with a wrong parity bit that is all 0 or all 1 takes its top data bit wrong instead.
+  function automatic logic [6:0] wrong_parity(input logic [6:0] frame);
+    frame[0] = !frame[0];
+    if (frame == '0 || frame == '1) begin
+      frame[0] = !frame[0];
+      frame[6] = !frame[6];
+    end
+    return frame;
+  endfunction
+
+  // The counter run's lane words: the stream's with each stub's BXN set against the BXN of its
+  // crossing, a stub of every 16 crossings made present with a wrong BXN and a parity error,
+  // and then empty crossings.
+  task automatic craft_counter_run(input run_t run);
+    logic [6:0] last_frame [LANES];
+    for (int lane = 0; lane < LANES; lane++) begin
+      logic [13:0] id_word;
+      id_word = lane_frames(link_id(lane));
+      last_frame[lane] = id_word[6:0];
+    end
+    for (int index = 0; index < COUNTER_CROSSINGS + QUIET_CROSSINGS; index++) begin
+      logic [13:0] words [LANES];
+      logic [1:0]  bxn;
+      for (int lane = 0; lane < LANES; lane++) begin
+        words[lane] = index < COUNTER_CROSSINGS ? stream_word(lane, run.base + index) : EMPTY_WORD;
+        if (words[lane] == '0 || words[lane] == '1) words[lane] = EMPTY_WORD;
+      end
+      if (index < COUNTER_CROSSINGS) begin
+        bxn = 2'(expected_bx(run, index) + BXN_OFFSET_SETTING);
+        for (int stub = 0; stub < STUBS; stub++) begin
+          logic [1:0] sent;
+          sent = (index + 2 * stub) % 3 == 0 ? bxn : bxn + 2'(1 + (index + stub) % 3);
+          words[stub_lane(stub)] = change_data(words[stub_lane(stub)], 12'(3) << bxn_bit(stub),
+                                               12'(sent) << bxn_bit(stub));
+        end
+        if (index % 16 == 5) begin
+          int stub;
+          stub = (index / 16) % CSC_STUBS;
+          words[stub_lane(stub)] = change_data(words[stub_lane(stub)], 12'h038, {6'd0, bxn + 2'd2, 4'h8});
+          words[3 * stub][13:7] = wrong_parity(words[3 * stub][13:7]);
+        end
+        if (index % 16 == 13) begin
+          int stub;
+          stub = CSC_STUBS + (index / 16) % (STUBS - CSC_STUBS);
+          words[stub_lane(stub)] = change_data(words[stub_lane(stub)], 12'h01C, {6'd0, 2'd1, bxn + 2'd2, 2'd0});
+          words[stub_lane(stub) - 1][6:0] = wrong_parity(words[stub_lane(stub) - 1][6:0]);
+        end
+      end
+
+      // Two frames in a row without a transition would take the lane down, so such a word
+      // goes out as the empty word.
+      for (int lane = 0; lane < LANES; lane++) begin
+        logic [6:0] first, second;
+        first = words[lane][13:7];
+        second = words[lane][6:0];
+        if ((last_frame[lane] == first && (first == '0 || first == '1)) || (first == second && (first == '0 || first == '1)))
+          words[lane] = EMPTY_WORD;
+        last_frame[lane] = words[lane][6:0];
+        word_override[(run.first_idle + 129 + index) * LANES + lane] = words[lane];
+      end
+    end
+  endtask
+
+  // stubs present as the trigger path takes them, stubs that a lane error cleared, and the
+  // BXN of each
+  task automatic stubs_of(input logic [LANES-1:0][6:0] frame1, frame2, input logic [LANES-1:0] up,
+                          output logic [STUBS-1:0] present, output logic [STUBS-1:0] cleared,
+                          output logic [STUBS-1:0][1:0] bxn);
+    logic [LANES-1:0] error;
+    for (int lane = 0; lane < LANES; lane++) error[lane] = !(^frame1[lane]) || ^frame2[lane] || !up[lane];
+    for (int stub = 0; stub < STUBS; stub++) begin
+      logic [11:0] word;
+      logic        wanted, in_error;
+      word = {frame1[stub_lane(stub)][6:1], frame2[stub_lane(stub)][6:1]};
+      wanted = (word & presence_bits(stub)) != '0;
+      in_error = stub < CSC_STUBS ? error[3 * stub +: 3] != '0 : error[stub_lane(stub) - 1 +: 2] != '0;
+      present[stub] = wanted && !in_error;
+      cleared[stub] = wanted && in_error;
+      bxn[stub] = word[bxn_bit(stub) +: 2];
+    end
+  endtask
+
+  // host reads of the counters, with their status
+  task automatic read_counters(output logic [31:0] counts [COUNTERS], output logic [2:0] statuses [COUNTERS]);
+    for (int counter = 0; counter < COUNTERS; counter++)
+      host(1'b0, counter_address(counter), '0, counts[counter], statuses[counter]);
+  endtask
+
+  function automatic int refused_before(input logic [2:0] statuses [COUNTERS]);
+    int refused;
+    refused = 0;
+    foreach (statuses[counter]) if (statuses[counter] != 3'd0) refused++;
+    return refused;
+  endfunction
+
+  function automatic string counts_text(input logic [31:0] counts [COUNTERS], input logic [2:0] statuses [COUNTERS],
+                                        input int expected [COUNTERS]);
+    string text;
+    text = "";
+    for (int counter = 0; counter < COUNTERS; counter++) begin
+      text = {text, counter == 0 ? "" : ", ", counter_name(counter), " "};
+      if (statuses[counter] != 3'd0) text = {text, $sformatf("status %0d", statuses[counter])};
+      else text = {text, $sformatf("%0d", counts[counter])};
+      text = {text, $sformatf(" (%0d)", expected[counter])};
+    end
+    return text;
+  endfunction
+
+  // check 11: every counter cleared by a write, a run of crafted stubs, its counts against the
+  // bench's, the counts kept through a restart of the trigger path, and a counter cleared by a
+  // write again
+  task automatic counter_checks;
+    longint      k;
+    int          run_number, expected [COUNTERS], earlier [COUNTERS], cases [4], wrong, refused, cleared_first;
+    logic [31:0] rdata, counts [COUNTERS], kept [COUNTERS], after [COUNTERS];
+    logic [2:0]  status, statuses [COUNTERS], kept_statuses [COUNTERS], after_statuses [COUNTERS];
+    logic [2:0]  unused [3];
+    run_t        run;
+
+    score_next = 1'b1;
+    resync(k);
+    run_number = runs.size() - 1;
+    run = runs[run_number];
+    word_override.delete();
+    craft_counter_run(run);
+
+    // Every counter is cleared by a write between the last word of the old run and the
+    // release, while nothing is counted.
+    drain();
+    refused = 0;
+    for (int counter = 0; counter < COUNTERS; counter++) begin
+      host(1'b1, counter_address(counter), 32'h0000_FFFF, rdata, status);
+      if (status != 3'd0) refused++;
+    end
+    if (dut.in_run) $fatal(1, "the counters were cleared after the release of the counter run");
+    wait_until(crossing_time(k + SENDER_LATENCY + 129 + COUNTER_CROSSINGS));
+    drain();
+    check_words("11 crafted stubs against the model", run_number, COUNTER_CROSSINGS);
+
+    // counts of the bench, with the BXN that the model's output word carries
+    foreach (expected[counter]) expected[counter] = 0;
+    foreach (cases[index]) cases[index] = 0;
+    for (int index = 0; index < COUNTER_CROSSINGS + 2 * LIMIT_CROSSINGS; index++) begin
+      logic [LANES-1:0][6:0] frame1, frame2;
+      logic [STUBS-1:0]      present, cleared;
+      logic [STUBS-1:0][1:0] bxn;
+      logic [59:0]           word;
+      for (int lane = 0; lane < LANES; lane++) begin
+        logic [13:0] sent;
+        sent = sender_word(lane, run.first_idle + 129 + index);
+        frame1[lane] = sent[13:7];
+        frame2[lane] = sent[6:0];
+      end
+      stubs_of(frame1, frame2, '1, present, cleared, bxn);
+      expected_word(index, word);
+      for (int stub = 0; stub < STUBS; stub++) begin
+        if (present[stub] && bxn[stub] != word[35:34]) expected[stub]++;
+        if (present[stub]) cases[bxn[stub] == word[35:34] ? 0 : 1]++;
+        else if (cleared[stub] && bxn[stub] != word[35:34]) cases[2]++;
+        else if (!cleared[stub] && bxn[stub] != word[35:34]) cases[3]++;
+      end
+      for (int candidate = 0; candidate < 3; candidate++)
+        if (any_candidate(word, candidate)) expected[STUBS + candidate]++;
+    end
+    $display("counter run: present stubs %0d with the crossing's BXN and %0d with another, %0d stubs cleared for a lane error and %0d stubs absent with another BXN",
+             cases[0], cases[1], cases[2], cases[3]);
+
+    read_counters(counts, statuses);
+    host(1'b0, BX_MISMATCH_REGISTER + 32'd10, '0, rdata, unused[0]);
+    host(1'b0, BX_MISMATCH_REGISTER + 32'd15, '0, rdata, unused[1]);
+    host(1'b0, VALID_TRACK_REGISTER + 32'd3, '0, rdata, unused[2]);
+    wrong = 0;
+    foreach (counts[counter]) if (statuses[counter] != 3'd0 || counts[counter] != 32'(expected[counter])) wrong++;
+    check(refused == 0 && wrong == 0 && cases[0] > 0 && cases[1] > 0 && cases[2] > 0 && cases[3] > 0
+          && unused[0] == 3'd1 && unused[1] == 3'd1 && unused[2] == 3'd1, "11 BX mismatch and valid track counts",
+          $sformatf("%0d of %0d counters differ from the bench's counts, %0d clearing writes refused, statuses of 0x2A, 0x2F and 0x33 %0d %0d %0d; read (bench): %s",
+                    wrong, COUNTERS, refused, unused[0], unused[1], unused[2], counts_text(counts, statuses, expected)));
+
+    // A restart through the management CONTROL register resets the core domain, and in_run
+    // stays low until the next resync, so nothing is counted meanwhile.
+    listening = 1'b0;
+    write_register(MGMT_CONTROL, 1);
+    wait (!led[3]);
+    wait (led[3]);
+    wait_crossings(40);
+    read_counters(kept, kept_statuses);
+    wrong = 0;
+    foreach (kept[counter]) begin
+      if (statuses[counter] != 3'd0 || kept_statuses[counter] != 3'd0 || kept[counter] != counts[counter]) wrong++;
+      earlier[counter] = int'(counts[counter]);
+    end
+    check(wrong == 0, "11 counters kept through a restart of the trigger path",
+          $sformatf("%0d of %0d counters not read back as before; read (before the restart, %0d reads with an error status): %s",
+                    wrong, COUNTERS, refused_before(statuses), counts_text(kept, kept_statuses, earlier)));
+
+    // one counter of each kind cleared, the others kept
+    cleared_first = 0;
+    for (int stub = 1; stub < STUBS; stub++) if (expected[stub] > expected[cleared_first]) cleared_first = stub;
+    host(1'b1, counter_address(cleared_first), 32'h0000_FFFF, rdata, statuses[0]);
+    host(1'b1, VALID_TRACK_REGISTER, 32'h0000_FFFF, rdata, statuses[1]);
+    refused = int'(statuses[0] != 3'd0) + int'(statuses[1] != 3'd0);
+    expected[cleared_first] = 0;
+    expected[STUBS] = 0;
+    read_counters(after, after_statuses);
+    wrong = 0;
+    foreach (after[counter]) if (after_statuses[counter] != 3'd0 || after[counter] != 32'(expected[counter])) wrong++;
+    check(refused == 0 && wrong == 0, "11 counter cleared by a write",
+          $sformatf("%s and VALID_TRACK 0 written, %0d writes refused, %0d of %0d counters differ; read (expected): %s",
+                    counter_name(cleared_first), refused, wrong, COUNTERS, counts_text(after, after_statuses, expected)));
+  endtask
+
+  task automatic readout_checks;
+    bit ok;
+    if ($value$plusargs("release=%d", release_setting) && $value$plusargs("output_start=%d", output_start_setting)) begin
+      write_register(lane_address(2, 255, 0), 32'(release_setting));
+      write_register(lane_address(1, 255, 2), 32'(output_start_setting));
+    end else begin
+      host_commission("commissioning", 1'b0, ok);
+      check(ok, "commissioning", $sformatf("release %0d, output start %0d", release_setting, output_start_setting));
+    end
+    write_register(BXN_OFFSET_REGISTER, BXN_OFFSET_SETTING);
+    bxn_shift = (BXN_OFFSET_SETTING - int'(bxn_offset_model[1:0]) + 4) % 4;
+    spy_checks();
+    counter_checks();
+  endtask
+
   initial begin
     if (!$value$plusargs("sweep_first=%d", sweep_first)) sweep_first = 0;
     if (!$value$plusargs("sweep_last=%d", sweep_last)) sweep_last = 24;
@@ -782,6 +1236,7 @@ module tb_top_pins;
       "quick":         quick_checks();
       "sweep":         sweep_checks();
       "relock":        relock_checks();
+      "readout":       readout_checks();
       default:         $fatal(1, "unknown mode %s", mode);
     endcase
 
