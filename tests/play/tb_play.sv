@@ -499,9 +499,10 @@ module tb_play;
     return 1'b1;
   endfunction
 
-  // The spy is armed in the cycle after its request reaches the readout, or when injected
-  // crossing 0 is loaded, and then takes every output word from the cycle after.
-  task automatic spy_check(input string name, input longint arm_cycle);
+  // The spy is armed in the cycle after its request reaches the readout and then takes every
+  // output word from the cycle after. Armed by the play start, it begins with the output word
+  // of injected crossing 0.
+  task automatic spy_check(input string name, input longint arm_cycle, input bit from_play);
     logic [59:0] spy [IMAGE_CROSSINGS];
     int          start, found, lane_words, first_injected, high_bits;
     string       detail;
@@ -515,6 +516,7 @@ module tb_play;
       if (link_value(2 * entry + 1) >> 28 != 0) high_bits++;
     end
     start = first_word_after(arm_cycle + 2);
+    if (from_play) while (start < out_source.size() && out_source[start] != 0) start++;
     found = -1;
     for (int shift = -8; shift <= 8; shift++) if (found < 0 && spy_equal(spy, start + shift)) found = start + shift;
     lane_words = 0;
@@ -670,9 +672,9 @@ module tb_play;
         // the latest SPY_CONTROL write
         "spy": begin
           if (link_value(2 * IMAGE_CROSSINGS) == 0)
-            spy_check("spy after a play start", plays > 0 ? play_cycle[plays - 1] : -1);
+            spy_check("spy after a play start", plays > 0 ? play_cycle[plays - 1] : -1, 1'b1);
           else
-            spy_check("spy armed by SPY_CONTROL", spy_arm_cycle + 1);
+            spy_check("spy armed by SPY_CONTROL", spy_arm_cycle + 1, 1'b0);
           link_send($sformatf("ok %0d", $time));
         end
         "plant": begin
