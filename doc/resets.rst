@@ -12,9 +12,25 @@ Domain resets
 -------------
 
 Every domain reset is a level requested by the controller and passed into its domain by
-``tf_domain_reset``. A request sets the reset at once, even while the domain's clock is
-stopped, so that a domain whose clock returns is already in reset. The release is
-synchronous to the domain's clock. The request passes two synchronizer flops, a counter
+``tf_domain_reset``. The reset is asserted and released on the domain's own clock, so every
+register and block RAM of the domain sees it change at the same edge. This matters for what
+the reset keeps. A reset that changed at any moment could land in the setup window of an
+edge and be taken by some flops of a unit and not by others, and a pointer, a count or a
+table entry written at that edge would then be left half old and half new for good (the
+derandomizer's committed pointer, say, or the sixteen block RAMs of a local-table entry).
+
+The request passes two flops. The first is a capture flop that the request sets at once,
+even while the domain's clock is stopped, and the second is a synchronizer flop on the
+domain's clock, the only flop that reads the capture flop. The reset registers follow the
+synchronizer flop, so the reset rises on the second edge of the domain's clock after the
+request rose, or on the third when the first edge comes too close to the change. A request
+that rises while the clock is stopped waits in the capture flop, and the reset rises on the
+second edge of the returning clock. The domain's logic therefore runs two cycles from the
+state in which its clock stopped before it takes the reset. The register bridge's target end
+sees a request toggle that waited for the clock on the third edge, together with the reset,
+so it answers that request in reset (status 2) and never executes it.
+
+At the release the capture flop falls on the next edge of the domain's clock, a counter
 then waits 16 cycles, as the register bridge requires (specification, Register bridge), and
 the reset register falls on the 19th edge of the domain's clock after the request fell, or
 on the 20th when the first edge comes too close to the change. Every request lasts at least
@@ -75,31 +91,30 @@ PHY receive receive MAC (a frame in progress ends as dropped, a     frame FIFO p
 
 The Ethernet reset is not used by the units straight from ``tf_domain_reset``. In the third
 full-size run (``runs/full-pnr.md``, commit 29924c6) the one net from that register to the
-whole Ethernet port took 8.9 to 10.8 ns of routing against an 8 ns period. Instead every unit of the
-domain takes ``eth_rst`` into a register of its own: the receive frame reader, the protocol
-engine, the request parser, the register page with its MDIO master, the event packer, the
-transmitter, the PHY reset counter, the receive clock's reset synchronizer and the Ethernet
-end of the register bridge. Each copy is set together with ``eth_rst``, without waiting for
-a clock edge, and is released on the first Ethernet clock edge after it. The copies are
-therefore asserted at once, like the domain reset, and all of them are released in the same
-cycle, one cycle after ``eth_rst``, so the units leave their reset together. The Ethernet
-units thus see a reset of at least 17 cycles of their clock. The engine's request strobe
-to the bridge leaves a register, so a strobe decided in the last cycle before the reset
-falls in the bridge's first reset cycle. The bridge takes a strobe in that cycle and in
-every cycle outside its reset, and none later in the reset, when the engine gives none.
+whole Ethernet port took 8.9 to 10.8 ns of routing against an 8 ns period. Instead every unit
+of the domain takes ``eth_rst`` into a register of its own: the receive frame reader, the
+protocol engine, the request parser, the register page with its MDIO master, the event packer,
+the transmitter, the PHY reset counter, the receive clock's reset synchronizer and the
+Ethernet end of the register bridge. Each copy follows ``eth_rst`` one Ethernet clock edge
+later, so all of them are set and released in the same cycle and the units enter and leave
+their reset together. The Ethernet units thus see a reset of at least 17 cycles of their
+clock. The engine's request strobe to the bridge leaves a register, so a strobe decided in the
+last cycle before the reset falls in the bridge's first reset cycle. The bridge takes a strobe
+in that cycle and in every cycle outside its reset, and none later in the reset, when the
+engine gives none.
 
-The core reset has six equal copies, one each for the fast commands, the lanes, the core,
-the readout, the core end of the register bridge and the output lanes' FIFO write enable. They
-are registers of
-``tf_domain_reset`` with the same input, kept apart by a ``keep`` attribute, so each copy is
-placed beside its unit and all of them are released in the same cycle. In the fifth full-size
-run (``runs/full-pnr.md``, commit 7d0f8e2) the single core reset spent 8.6 to 9.8 ns in routing
-on its way to the readout and the matrix. The sixth copy came after the release run at commit
-0e2e8db, whose slowest core path on seed 4 ran from the core's copy through the sort's FIFO
-write strobe into the output lanes (10.18 ns, 8.8 ns of it routing): the strobe now leaves its
-register unmasked, and the output lanes drop a word of a reset cycle with their own copy. The resync strobe of the fast commands has three
-such copies, for the readout and the frame-side resyncs, for the lanes' release schedule and
-for the output FIFO writes.
+The core reset has six equal copies, one each for the fast commands, the lanes, the core, the
+readout, the core end of the register bridge and the output lanes' FIFO write enable. They are
+registers of ``tf_domain_reset`` with the same input, kept apart by a ``keep`` attribute, so
+each copy is placed beside its unit and all of them are set and released in the same cycle. In
+the fifth full-size run (``runs/full-pnr.md``, commit 7d0f8e2) the single core reset spent 8.6
+to 9.8 ns in routing on its way to the readout and the matrix. The sixth copy came after the
+release run at commit 0e2e8db, whose slowest core path on seed 4 ran from the core's copy
+through the sort's FIFO write strobe into the output lanes (10.18 ns, 8.8 ns of it routing):
+the strobe now leaves its register unmasked, and the output lanes drop a word of a reset cycle
+with their own copy. The resync strobe of the fast commands has three such copies, for the
+readout and the frame-side resyncs, for the lanes' release schedule and for the output FIFO
+writes.
 
 The receive MAC runs on the PHY receive clock and takes its reset from its Ethernet copy
 through two flops on ``rgmii_rxc``. Both flops start set, so the MAC is in reset from

@@ -318,8 +318,9 @@ Resets
 ------
 
 Each clock domain has its own reset from the clock and reset controller, which runs on the
-free-running 25 MHz management clock. A reset is asserted at once, even while its domain's
-clock is stopped, and released synchronously to that clock (``doc/resets.rst``). A domain reset clears the state of its
+free-running 25 MHz management clock. A reset request is held at once, even while its
+domain's clock is stopped, and the reset is asserted and released synchronously to that clock
+(``doc/resets.rst``). A domain reset clears the state of its
 domain (pipelines, state machines, FIFO pointers) and never the settings or the tables, which
 keep their values until the device is configured again.
 

@@ -42,40 +42,29 @@ module tf_eth
 );
 
   // Ethernet reset, one copy per unit
-  // Every copy is set together with the domain reset and released on the clock edge after
-  // it, so the units leave their reset in the same cycle and no reset net spans the port.
+  // Every copy follows the domain reset one edge later, so the units enter and leave their
+  // reset in the same cycle and no reset net spans the port.
   /* verilator lint_off PROCASSINIT */  // configuration values
   logic reader_rst = 1'b1, engine_rst = 1'b1, parser_rst = 1'b1, registers_rst = 1'b1;
   logic events_rst = 1'b1, tx_rst = 1'b1, phy_rst = 1'b1, receive_rst = 1'b1;
   /* verilator lint_on PROCASSINIT */
 
   (* keep *)
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
-      reader_rst    <= 1'b1;
-      engine_rst    <= 1'b1;
-      parser_rst    <= 1'b1;
-      registers_rst <= 1'b1;
-      events_rst    <= 1'b1;
-      tx_rst        <= 1'b1;
-      phy_rst       <= 1'b1;
-      receive_rst   <= 1'b1;
-    end else begin
-      reader_rst    <= 1'b0;
-      engine_rst    <= 1'b0;
-      parser_rst    <= 1'b0;
-      registers_rst <= 1'b0;
-      events_rst    <= 1'b0;
-      tx_rst        <= 1'b0;
-      phy_rst       <= 1'b0;
-      receive_rst   <= 1'b0;
-    end
+  always_ff @(posedge clk) begin
+    reader_rst    <= rst;
+    engine_rst    <= rst;
+    parser_rst    <= rst;
+    registers_rst <= rst;
+    events_rst    <= rst;
+    tx_rst        <= rst;
+    phy_rst       <= rst;
+    receive_rst   <= rst;
   end
 
   // receive clock domain
   logic       rx_valid, rx_error;
   logic [7:0] rx_data;
-  logic [1:0] rx_reset_sync;
+  (* async_reg = "true" *) logic [1:0] rx_reset_sync;
 
   initial rx_reset_sync = '1;
 

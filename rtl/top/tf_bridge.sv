@@ -148,15 +148,11 @@ module tf_bridge
     rsp_rdata  = '0;
   end
 
-  // Own copy of the Ethernet reset, set with the domain reset and released a cycle after it,
-  // in the same cycle as the engine's copy.
+  // Own copy of the Ethernet reset, one edge after the domain reset like the engine's copy.
   logic paused = 1'b1, paused_last = 1'b1;
 
   (* keep *)
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) paused <= 1'b1;
-    else paused <= 1'b0;
-  end
+  always_ff @(posedge clk) paused <= rst;
 
   always_ff @(posedge clk) paused_last <= paused;
 

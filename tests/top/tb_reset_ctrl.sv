@@ -202,9 +202,13 @@ module tb_reset_ctrl;
     untrain(0, CSC_LANES - 1);
     left_lock = 1'b0;
     wait_mgmt(20);
-    check(left_rst && !right_rst && !core_rst && !bx_rst, "left lock loss resets the left frame domain only");
+    check(dut.left_request && dut.left_reset.request_meta && !dut.right_request && !core_rst && !bx_rst,
+          "left lock loss requests the left frame reset only, held while the frame clock is stopped");
     check(counter(1) == losses_before + 1, "left loss of lock counted");
     left_lock = 1'b1;
+    repeat (2) @(posedge left_frame_clk);
+    #1;
+    check(left_rst, "left frame domain in reset on the second edge of its returning clock");
     wait_mgmt(STABLE / 2);
     check(left_rst, "left side waits for a stable lock");
     wait (!left_rst);
@@ -223,6 +227,7 @@ module tb_reset_ctrl;
     left_lock = 1'b0;
     wait_mgmt(5);
     left_lock = 1'b1;
+    wait (left_rst);    // rises once the frame clock is back
     wait (!left_rst);
     starts_before = counter(6);
     startups_before = left_startups;
@@ -261,6 +266,7 @@ module tb_reset_ctrl;
     left_lock = 1'b0;
     wait_mgmt(5);
     left_lock = 1'b1;
+    wait (left_rst);    // rises once the frame clock is back
     wait (!left_rst);
     starts_before = counter(6);
     corrections_before = counter(8);
@@ -331,7 +337,10 @@ module tb_reset_ctrl;
     losses_before = counter(0);
     crossing_present = 1'b0;
     wait_mgmt(40);
-    check(core_rst && bx_rst && left_rst && right_rst, "stopped crossing clock resets the trigger domains");
+    check(dut.core_request && dut.bx_request && left_rst && right_rst,
+          "stopped crossing clock resets the frame domains and requests the core and crossing resets");
+    check(!core_rst && !bx_rst && dut.core_reset.request_meta && dut.bx_reset.request_meta,
+          "core and crossing resets wait for their clocks, the requests held");
     check(!eth_rst, "Ethernet domain keeps running");
     check(counter(0) == losses_before + 1, "crossing clock loss counted");
     access(1'b0, 12'h000, 32'd0, rdata, error);
@@ -339,6 +348,18 @@ module tb_reset_ctrl;
     access(1'b0, 12'h007, 32'd0, rdata, error);
     check(!error && rdata == 32'h13, "divider slips answer without the crossing clock");
     crossing_present = 1'b1;
+    fork
+      begin
+        repeat (2) @(posedge core_clk);
+        #1;
+        check(core_rst == '1, "core domain in reset on the second edge of its returning clock");
+      end
+      begin
+        repeat (2) @(posedge bx_clk);
+        #1;
+        check(bx_rst, "crossing domain in reset on the second edge of its returning clock");
+      end
+    join
     wait (trigger_running);
     wait (!bx_rst);
     #1;

@@ -7,7 +7,7 @@ build=${BRIDGE_BUILD:-$(realpath -m "${BUILD:-build}")/unit/bridge}
 mkdir -p "$build"
 cd "$root"
 
-rtl=(rtl/tf_pkg.sv rtl/top/tf_bridge_target.sv rtl/top/tf_bridge.sv)
+rtl=(rtl/tf_pkg.sv rtl/top/tf_bridge_target.sv rtl/top/tf_bridge.sv rtl/top/tf_domain_reset.sv)
 passed=0
 failed=0
 
@@ -67,11 +67,29 @@ if cmp -s rtl/top/tf_bridge_target.sv "$build/interrupted/tf_bridge_target.sv"; 
   echo "FAIL: interrupted_as_in_reset, the fault did not apply"
   failed=$((failed + 1))
 elif iverilog -g2012 -o "$build/tb_bridge_interrupted.vvp" -s tb_bridge rtl/tf_pkg.sv \
-     "$build/interrupted/tf_bridge_target.sv" rtl/top/tf_bridge.sv tests/unit/bridge/tb_bridge.sv \
+     "$build/interrupted/tf_bridge_target.sv" rtl/top/tf_bridge.sv rtl/top/tf_domain_reset.sv \
+     tests/unit/bridge/tb_bridge.sv \
      > "$build/build_interrupted.log" 2>&1; then
   run interrupted_as_in_reset fail "$build/tb_bridge_interrupted.vvp"
 else
   echo "FAIL: interrupted_as_in_reset does not build, see $build/build_interrupted.log"
+  failed=$((failed + 1))
+fi
+
+# planted fault in a copy of the domain reset: the request only through the synchronizer, so
+# a request pending over a stopped clock is executed when the clock returns
+mkdir -p "$build/plain_capture"
+sed 's/always_ff @(posedge clk or posedge request) begin/always_ff @(posedge clk) begin/' \
+  rtl/top/tf_domain_reset.sv > "$build/plain_capture/tf_domain_reset.sv"
+if cmp -s rtl/top/tf_domain_reset.sv "$build/plain_capture/tf_domain_reset.sv"; then
+  echo "FAIL: plain_capture, the fault did not apply"
+  failed=$((failed + 1))
+elif iverilog -g2012 -o "$build/tb_bridge_plain_capture.vvp" -s tb_bridge rtl/tf_pkg.sv \
+     rtl/top/tf_bridge_target.sv rtl/top/tf_bridge.sv "$build/plain_capture/tf_domain_reset.sv" \
+     tests/unit/bridge/tb_bridge.sv > "$build/build_plain_capture.log" 2>&1; then
+  run plain_capture fail "$build/tb_bridge_plain_capture.vvp"
+else
+  echo "FAIL: plain_capture does not build, see $build/build_plain_capture.log"
   failed=$((failed + 1))
 fi
 

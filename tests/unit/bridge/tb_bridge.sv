@@ -299,6 +299,60 @@ module tb_bridge;
     accesses = exact_accesses - accesses_before;
   endtask
 
+  // Target end with its domain reset on a clock that stops and returns. The unit answers one
+  // cycle after each access.
+  logic        returning_run = 1'b1, returning_clk = 1'b0, returning_request = 1'b1;
+  logic        returning_toggle = 1'b0, returning_rst, returning_done = 1'b0;
+  logic        returning_acknowledge, returning_ready, returning_valid, returning_write;
+  logic [2:0]  returning_status;
+  logic [31:0] returning_rdata, returning_addr, returning_wdata;
+  integer      returning_accesses = 0;
+
+  always #4158 returning_clk = returning_run ? !returning_clk : 1'b0;
+
+  tf_domain_reset returning_reset (.clk(returning_clk), .request(returning_request), .rst(returning_rst));
+
+  tf_bridge_target returning (
+    .clk(returning_clk), .rst(returning_rst),
+    .request_toggle(returning_toggle), .request_write(1'b1), .request_addr(32'h0200_0043),
+    .request_wdata(32'h0000_a5a5),
+    .acknowledge_toggle(returning_acknowledge), .status(returning_status), .rdata(returning_rdata),
+    .ready(returning_ready),
+    .host_valid(returning_valid), .host_write(returning_write), .host_addr(returning_addr),
+    .host_wdata(returning_wdata), .host_done(returning_done), .host_error(1'b0), .host_rdata(32'h0)
+  );
+
+  always @(posedge returning_clk) begin
+    if (returning_valid) returning_accesses = returning_accesses + 1;
+    returning_done <= returning_valid;
+  end
+
+  // A request sent while the clock is stopped and its reset requested is answered in reset
+  // when the clock returns, and never executed.
+  task automatic returning_target();
+    returning_request = 1'b0;
+    repeat (30) @(posedge returning_clk);
+    #1 returning_toggle = !returning_toggle;
+    repeat (10) @(posedge returning_clk);
+    #1;
+    check(returning_acknowledge == returning_toggle && returning_status == DONE && returning_accesses == 1,
+          "target with its domain reset answers out of reset");
+
+    @(negedge returning_clk) returning_run = 1'b0;
+    #100000 returning_request = 1'b1;
+    #100000 returning_toggle = !returning_toggle;
+    #100000;
+    check(returning_acknowledge != returning_toggle && returning_ready && !returning_rst,
+          "stopped clock: request pending, reset waits for the clock");
+    returning_run = 1'b1;
+    repeat (30) @(posedge returning_clk);
+    #1;
+    check(returning_acknowledge == returning_toggle && returning_status == IN_RESET && returning_accesses == 1,
+          $sformatf("request pending over a stopped clock answered in reset when the clock returns: status %0d, %0d accesses",
+                    returning_status, returning_accesses - 1));
+    returning_request = 1'b0;
+  endtask
+
   task automatic exact_target();
     logic [2:0] answer;
     integer     accesses, accesses_before;
@@ -614,6 +668,7 @@ module tb_bridge;
     key = key + 1;
 
     exact_target();
+    returning_target();
 
     check(overlaps[CORE] + overlaps[LEFT] + overlaps[RIGHT] + overlaps[MGMT] == 0,
           "one request at a time at every unit");
