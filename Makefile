@@ -151,8 +151,11 @@ clean:
 
 .PHONY: flow-check faults
 
-# nextpnr settings of the flow, and the check on its bad cases
-flow-check:
+# nextpnr settings of the flow, and the check on its bad cases; the domain reset assertion
+# in the synthesized design, and that check on its own cases
+flow-check: synth
+	tests/test_check_resets.sh
+	python3 flow/check_resets.py $(BUILD)/synth/tf_top.json
 	python3 flow/check_flow.py
 	@for case in tests/cases/flow/bad_*; do \
 	  expected=$$(sed -n 's/^# check_flow must report: //p' $$case); \

@@ -247,6 +247,11 @@ below. Paths into asynchronous resets and primitive controls are listed without 
 The report sees only the longest path of each pair, so the toggle's bound also applies to
 the held commands, and the toggle's lower bound of about 1 ns is not checked by any run.
 
+The reset requests are the only signals that set flops asynchronously across clocks. After
+synthesis, ``flow/check_resets.py`` fails the build when a flop that is set or reset
+asynchronously from a pin or from another clock reaches anything but an asynchronous set or
+reset pin, a synchronizer flop or an output port.
+
 ========================== ============================== =============================================
 From, to                   Signals                        Rule
 ========================== ============================== =============================================
@@ -284,9 +289,18 @@ management, gearing        pulse count and mode           no synchronizer, held 
                                                           management cycles before the start toggle
                                                           until the answer
 gearing, management        done toggle                    two flops
-management, every domain   reset request                  set at once, released through two flops
-                                                          and 16 cycles of the domain's clock
-                                                          (``doc/resets.rst``)
+management, crossing       crossing reset request         capture flop set by the request at once,
+                                                          read only by one synchronizer flop on
+                                                          ``bx_clk``. The reset is asserted on the
+                                                          second or third crossing edge after the
+                                                          request rises and released on the 19th or
+                                                          20th after it falls (``doc/resets.rst``)
+management, core           core reset request             as the crossing reset, on ``core_clk``,
+                                                          with six reset copies
+management, left or right  frame reset request            as the crossing reset, on the side's
+frame                                                     ``frame_clk``
+management, Ethernet       Ethernet reset request         as the crossing reset, on ``eth_clk``, then
+                                                          one copy per unit a cycle later
 Ethernet, PHY receive      Ethernet reset copy            two flops on ``rgmii_rxc``
 PHY receive, Ethernet      frames                         frame FIFO of 4096 bytes in block RAM with
                                                           a descriptor per frame, Gray pointers

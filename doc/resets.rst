@@ -36,6 +36,12 @@ the reset register falls on the 19th edge of the domain's clock after the reques
 on the 20th when the first edge comes too close to the change. Every request lasts at least
 64 management cycles (2.56 us), and every request is set at configuration.
 
+``flow/check_resets.py`` reads the synthesized netlist and lists every flop whose
+asynchronous set or reset comes from a pin or from another clock, and every path from such a
+flop into anything but an asynchronous set or reset pin, a synchronizer flop or an output
+port. The capture flops are the only such flops in the design, and ``make flow-check`` fails
+when one of them reaches further.
+
 ============= ====================== ============================== ==============================
 Reset         Clock                  Requested while                Released
 ============= ====================== ============================== ==============================
