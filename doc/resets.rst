@@ -26,7 +26,9 @@ synchronizer flop, so the reset rises on the second edge of the domain's clock a
 request rose, or on the third when the first edge comes too close to the change. A request
 that rises while the clock is stopped waits in the capture flop, and the reset rises on the
 second edge of the returning clock. The domain's logic therefore runs two cycles from the
-state in which its clock stopped before it takes the reset. The register bridge's target end
+state in which its clock stopped before it takes the reset. In the crossing domain a fast
+command captured on the first returning edge is still acted on, so a BC0 there can be counted
+early or late. The register bridge's target end
 sees a request toggle that waited for the clock on the third edge, together with the reset,
 so it answers that request in reset (status 2) and never executes it.
 

@@ -475,8 +475,12 @@ module tb_top;
       end
       begin
         #3us;
-        check(dut.core_rst && dut.bx_rst && dut.left_rst && dut.right_rst,
-              "crossing, frame and core domains in reset without the crossing clock");
+        check(dut.reset_control.core_request && dut.reset_control.bx_request
+              && dut.reset_control.left_request && dut.reset_control.right_request,
+              "crossing, frame and core resets requested without the crossing clock");
+        check(dut.reset_control.core_reset.request_meta && dut.reset_control.bx_reset.request_meta
+              && dut.reset_control.left_reset.request_meta && dut.reset_control.right_reset.request_meta,
+              "the requests held while the clocks are stopped");
         check(!dut.eth_rst, "Ethernet domain not reset by the crossing clock");
         check(dut.reset_control.counter[0] == loss_before + 1, "loss of the crossing clock counted");
         left_release = 0;
@@ -484,6 +488,24 @@ module tb_top;
         core_release = 0;
         bx_release = 0;
         bx_running = 1'b1;
+        fork
+          begin
+            repeat (2) @(posedge dut.bx_clk);
+            #1 check(dut.bx_rst, "crossing domain in reset on the second edge of its returning clock");
+          end
+          begin
+            repeat (2) @(posedge dut.core_clk);
+            #1 check(dut.core_rst == '1, "core domain in reset on the second edge of its returning clock");
+          end
+          begin
+            repeat (2) @(posedge dut.left_frame_clk);
+            #1 check(dut.left_rst, "left frame domain in reset on the second edge of its returning clock");
+          end
+          begin
+            repeat (2) @(posedge dut.right_frame_clk);
+            #1 check(dut.right_rst, "right frame domain in reset on the second edge of its returning clock");
+          end
+        join
       end
     join
     @(negedge dut.right_rst);
