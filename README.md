@@ -53,7 +53,7 @@ when a tool is missing. Every output goes under `build/`.
 | `make formal` (or `make model`) | Rumur model checks, each with broken copies that must fail |
 | `make lint` | Verilator lint of the whole RTL |
 | `make pins` | pin-plan and I/O attribute checks, the hold check's bad case, and the clock plan placed on the device |
-| `make flow-check` | the nextpnr settings of every flow script |
+| `make flow-check` | the nextpnr settings of every flow script, and in the synthesized design no flop set asynchronously across clocks reaching clocked logic (`flow/check_resets.py`) |
 | `make unit` | unit testbenches, side by side |
 | `make core-test` | core-level testbench against the model, short stream |
 | `make synth`, `make pack` | synthesis of the whole design, primitive counts, nextpnr packing |
