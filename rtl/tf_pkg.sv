@@ -64,6 +64,8 @@ package tf_pkg;
   localparam logic [11:0] REG_DT_PHI_OFFSET = 12'h012;  // + station, 12 bits
   localparam logic [11:0] REG_DT_BEND_SCALE = 12'h014;  // + station, 6 bits
   localparam logic [11:0] REG_DT_ETA        = 12'h016;  // + station, {coarse eta[7:6], eta[5:0]}
+  localparam logic [11:0] REG_BX_MISMATCH   = 12'h020;  // + stub, 16-bit counter
+  localparam logic [11:0] REG_VALID_TRACK   = 12'h030;  // + candidate, 16-bit counter
 
   localparam logic [31:0] CORE_ID = 32'h5446_0001;
 

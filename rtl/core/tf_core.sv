@@ -58,13 +58,17 @@ module tf_core
 
   logic [7:0]  region;
   logic [11:0] reg_addr;
-  logic        reg_hit;
+  logic        reg_hit, counter_hit;
   logic        reg_done, reg_error;
   logic [31:0] reg_rdata;
 
   assign region   = host_addr[31:24];
   assign reg_addr = host_addr[11:0];
   assign reg_hit  = region == HOST_REGION_CORE_REGS && host_addr[23:12] == '0;
+
+  assign counter_hit = reg_hit
+    && (reg_addr[11:4] == REG_BX_MISMATCH[11:4] && reg_addr[3:0] < 4'(STUBS)
+        || reg_addr[11:4] == REG_VALID_TRACK[11:4] && reg_addr[3:0] < 4'd3);
 
   // A write answers with no data.
   always_ff @(posedge clk) begin
@@ -105,7 +109,11 @@ module tf_core
             reg_rdata <= 32'({dt_coarse_eta[reg_addr[0]], dt_eta[reg_addr[0]]});
           end
         end
-        default: reg_error <= 1'b1;
+        // the counters answer their own addresses
+        default: begin
+          reg_done  <= !counter_hit;
+          reg_error <= !counter_hit;
+        end
       endcase
     end
   end
@@ -185,6 +193,13 @@ module tf_core
 
   assign raw_valid = front_raw_valid && run_pipe[RAW_DELAY-1];
 
+  // BXN field of every raw stub, CSC and DT alike
+  logic [STUBS-1:0][1:0] raw_bxn;
+
+  for (genvar s = 0; s < STUBS; s++) begin : g_raw_bxn
+    assign raw_bxn[s] = raw_stub[s][3:2];
+  end
+
   // tracks
   logic        tracks_done, tracks_error;
   logic [31:0] tracks_rdata;
@@ -197,15 +212,29 @@ module tf_core
     .host_done(tracks_done), .host_error(tracks_error), .host_rdata(tracks_rdata)
   );
 
+  // BX mismatch and valid track counters, against the BXN that the output word will carry
+  logic        counter_done;
+  logic [15:0] counter_rdata;
+
+  tf_core_counters counters (
+    .clk,
+    .stub_valid(raw_valid), .stub_present(raw_present), .stub_bxn(raw_bxn),
+    .crossing_bxn(bxn_pipe[RAW_DELAY-2]),
+    .word_valid(out_valid), .word(out_word),
+    .access(!rst && host_valid && counter_hit), .access_write(host_write),
+    .access_addr(reg_addr[4:0]), .access_done(counter_done), .access_rdata(counter_rdata)
+  );
+
   // host answer
   always_ff @(posedge clk) begin
-    host_done  <= reg_done | unknown_done | front_done | matrix_done | tracks_done;
+    host_done  <= reg_done | unknown_done | front_done | matrix_done | tracks_done | counter_done;
     host_error <= (reg_done & reg_error) | unknown_done | (front_done & front_error)
                 | (matrix_done & matrix_error) | (tracks_done & tracks_error);
     host_rdata <= reg_done    ? reg_rdata
                 : front_done  ? front_rdata
                 : matrix_done ? matrix_rdata
                 : tracks_done ? tracks_rdata
+                : counter_done ? 32'(counter_rdata)
                 : '0;
     if (rst) begin
       host_done  <= 1'b0;
