@@ -226,6 +226,7 @@ constexpr uint32_t kRegionRank = 0x03, kRegionSram = 0x04;
 constexpr uint32_t kRegId = 0x000, kRegLaneEnable = 0x002, kRegBxnOffset = 0x003;
 constexpr uint32_t kRegDtPhiScale = 0x010, kRegDtPhiOffset = 0x012;
 constexpr uint32_t kRegDtBendScale = 0x014, kRegDtEta = 0x016;
+constexpr uint32_t kRegBxMismatch = 0x020, kRegValidTrack = 0x030;
 constexpr uint32_t kCoreId = 0x54460001;
 constexpr int kRankCopies = tf::kStubs;  // one rank table copy per anchor, addr[14:11]
 constexpr uint32_t kLaneMask = (1u << tf::kLanes) - 1;
@@ -240,6 +241,13 @@ const std::vector<uint32_t> kRegisters = {
     kRegId, kRegLaneEnable, kRegBxnOffset,
     kRegDtPhiScale, kRegDtPhiScale + 1, kRegDtPhiOffset, kRegDtPhiOffset + 1,
     kRegDtBendScale, kRegDtBendScale + 1, kRegDtEta, kRegDtEta + 1};
+
+// The BX mismatch and valid track counters answer without an error, but their counts are not
+// modelled here.
+bool counter_register(uint32_t reg) {
+  return (reg >= kRegBxMismatch && reg < kRegBxMismatch + tf::kStubs)
+      || (reg >= kRegValidTrack && reg < kRegValidTrack + 3);
+}
 
 // value of a table entry or register as the host sees it; false for no such address
 bool lookup(const tf::Tables &tables, uint32_t address, uint32_t &value) {
@@ -967,7 +975,7 @@ HostRequest Bench::probe_request() {
     case 1: {
       uint32_t reg, value;
       do reg = random_() & 0xfff;
-      while (lookup(shadow_, reg, value));
+      while (lookup(shadow_, reg, value) || counter_register(reg));
       address = reg;
       break;
     }
