@@ -150,6 +150,13 @@ Address    Name              Bits  Access Meaning and configuration value
 0x00000014 DT_BEND_SCALE     5:0   RW     MB1 (0x15 for MB2), 0
 0x00000016 DT_ETA            7:0   RW     MB1 (0x17 for MB2), eta in 5:0 and coarse
                                           eta in 7:6, 0
+0x00000020 BX_MISMATCH       15:0  RC     stub 0 (0x20 + s for stub s, 0 to 9), data
+                                          crossings in which the stub is present after
+                                          lane-error clearing and its BXN differs from
+                                          the BXN of the crossing's output word, 0
+0x00000030 VALID_TRACK       15:0  RC     candidate 0 (0x30 + k for candidate k, 0 to
+                                          2), output words of data crossings in which
+                                          the candidate is not zero, 0
 ========== ================= ===== ====== ===========================================
 
 The specification's ``DT_ETA`` and ``DT_COARSE_ETA`` share the ``DT_ETA`` register.
@@ -816,12 +823,12 @@ error word            receiver ``ERRORS`` (register 0x3)                   16 bi
                                                                            parity error
 PRBS error            receiver ``ERRORS`` in PRBS mode                     16 bits, failed bit checks,
                                                                            three per wrong bit
-BX mismatch           none
+BX mismatch           ``BX_MISMATCH`` (0x00000020 + s, s the stub)         16 bits, core domain
 BC0 early, BC0 late   0x10000018, 0x10000019                               16 bits, management
 valid pattern         receiver ``VALID`` (register 0x5)                    per lane, data crossings
                                                                            with good parity and a
                                                                            nonzero word
-valid track           none
+valid track           ``VALID_TRACK`` (0x00000030 + k, k the candidate)    16 bits, core domain
 ===================== ==================================================== =========================
 
 The other counters of the board are the bit-slip mismatches and start-ups of each side
