@@ -235,6 +235,8 @@ def write_side_effect(address):
     """True when a write to this address does more than store a value, so that writing it
     twice differs from writing it once (doc/interface.rst, Requests with side effects)."""
     region, offset = address >> 24, address & 0xFFFFFF
+    if region == REGION_CORE_REGS:
+        return 0x20 <= offset <= 0x29 or 0x30 <= offset <= 0x32
     if region == REGION_READOUT:
         return offset in (0x03, 0x04) or 0x10 <= offset <= 0x15
     if region == REGION_FRAME:
