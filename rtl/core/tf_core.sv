@@ -109,11 +109,7 @@ module tf_core
             reg_rdata <= 32'({dt_coarse_eta[reg_addr[0]], dt_eta[reg_addr[0]]});
           end
         end
-        // the counters answer their own addresses
-        default: begin
-          reg_done  <= !counter_hit;
-          reg_error <= !counter_hit;
-        end
+        default: reg_error <= 1'b1;
       endcase
     end
   end
@@ -213,7 +209,7 @@ module tf_core
   );
 
   // BX mismatch and valid track counters, against the BXN that the output word will carry
-  logic        counter_done;
+  logic        counter_taken, counter_done;
   logic [15:0] counter_rdata;
 
   tf_core_counters counters (
@@ -222,20 +218,30 @@ module tf_core
     .crossing_bxn(bxn_pipe[RAW_DELAY-2]),
     .word_valid(out_valid), .word(out_word),
     .access(!rst && host_valid && counter_hit), .access_write(host_write),
-    .access_addr(reg_addr[4:0]), .access_done(counter_done), .access_rdata(counter_rdata)
+    .access_addr(reg_addr[4:0]), .access_taken(counter_taken), .access_done(counter_done),
+    .access_rdata(counter_rdata)
   );
+
+  // The core registers answer a counter address like an unknown one, with zero data, and the
+  // counters drop that answer. This keeps the counter decode out of the register block.
+  logic register_done;
+
+  assign register_done = reg_done && !counter_taken;
 
   // host answer
   always_ff @(posedge clk) begin
-    host_done  <= reg_done | unknown_done | front_done | matrix_done | tracks_done | counter_done;
-    host_error <= (reg_done & reg_error) | unknown_done | (front_done & front_error)
+    host_done  <= register_done | unknown_done | front_done | matrix_done | tracks_done
+                | counter_done;
+    host_error <= (register_done & reg_error) | unknown_done | (front_done & front_error)
                 | (matrix_done & matrix_error) | (tracks_done & tracks_error);
-    host_rdata <= reg_done    ? reg_rdata
-                : front_done  ? front_rdata
-                : matrix_done ? matrix_rdata
-                : tracks_done ? tracks_rdata
-                : counter_done ? 32'(counter_rdata)
-                : '0;
+    // The counters' read data is zero outside their answer, so it joins by an OR and leaves
+    // the units' chain as it was.
+    host_rdata <= (reg_done    ? reg_rdata
+                 : front_done  ? front_rdata
+                 : matrix_done ? matrix_rdata
+                 : tracks_done ? tracks_rdata
+                 : '0)
+                | 32'(counter_rdata);
     if (rst) begin
       host_done  <= 1'b0;
       host_error <= 1'b0;

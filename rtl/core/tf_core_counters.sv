@@ -18,11 +18,12 @@ module tf_core_counters
   input  logic                     word_valid,
   input  logic [WORD_BITS-1:0]     word,
 
-  // Accesses that the core registers decoded, outside the core reset. Address bits 4:0
-  // are {0, stub} or {1, candidate}.
+  // Accesses that the core decoded, outside the core reset. Address bits 4:0 are {0, stub}
+  // or {1, candidate}. Taken is high in the cycle after an access.
   input  logic                     access,
   input  logic                     access_write,
   input  logic [4:0]               access_addr,
+  output logic                     access_taken,
   output logic                     access_done,
   output logic [15:0]              access_rdata
 );
@@ -53,6 +54,8 @@ module tf_core_counters
     request_write   <= access_write;
     request_counter <= access_addr[4] ? 4'(STUBS) + {2'd0, access_addr[1:0]} : access_addr[3:0];
   end
+
+  assign access_taken = request;
 
   // host access, read data and clear
   /* verilator lint_off PROCASSINIT */  // counts keep their configuration value of 0
