@@ -117,7 +117,8 @@ returns no data on the wire, so its reply shows only the status.
 ====== =============== ============================ =====================================
 Region Name            Executed in                  Contents
 ====== =============== ============================ =====================================
-0x00   CORE_REGS       core                         identifier and trigger path settings
+0x00   CORE_REGS       core                         identifier, trigger path settings and
+                                                    counters
 0x01   LOCAL           core                         CSC local tables
 0x02   WINDOW          core                         window tables
 0x03   RANK            core                         rank table
@@ -757,7 +758,8 @@ read the state back before it decides.
 Write                                Side effect of a second execution
 ==================================== ======================================================
 readout counters 0x05000010 to       counts between the two writes are lost
-0x05000015
+0x05000015, ``BX_MISMATCH``,
+``VALID_TRACK``
 ``INJECT_CONTROL`` with bit 0        play restarts at crossing 0 again
 ``SPY_CONTROL`` with bit 0           capture restarts, the first capture is lost
 receiver ``ERRORS``, ``LOSSES``,     counts between the two writes are lost
@@ -777,8 +779,8 @@ Ethernet counters 0x10000110 to      counts between the two writes are lost
                                      changed the board address must go to the new address
 ==================================== ======================================================
 
-The tables (regions 0x01 to 0x04), the injection buffer, the core registers and every
-other setting store values only. Rank table writes set all five copies at once, with the
+The tables (regions 0x01 to 0x04), the injection buffer, the core registers other than
+the counters and every other setting store values only. Rank table writes set all five copies at once, with the
 same value each time, and no table is addressed through an auto-incrementing pointer, so
 a block write run twice leaves the same contents. The host library (``host/tfhost.py``)
 sends a cut request again under a new sequence number when every write in it is
@@ -806,6 +808,8 @@ in the cleared counter.
 Counters                                             Counts lost around a clear
 ==================================================== ==================================
 readout counters (region 0x05)                       the core cycle of the write
+``BX_MISMATCH``, ``VALID_TRACK``                     the core cycle two cycles after the
+                                                     write reaches the core
 Ethernet counters (0x10000110 to 0x10000117)         the write's Ethernet cycle and the
                                                      next
 management counters, BC0 early and late              the write's management cycle and

@@ -76,7 +76,8 @@ crossing    BX counter (0), event counter (0), held commands, BC0   BC0 early an
             BC0 late arming                                         registers read
 core        core strobes of the fast commands and the frame         every table, SRAM contents, core, readout and
             resyncs, the lanes' release schedule and ``in_run``,    release settings, readout counters, FIFO underflow
-            the trigger pipeline with its previous-crossing stubs   counts, injection and spy buffer contents, the
+            the trigger pipeline with its previous-crossing stubs   counts, BX mismatch and valid track counts,
+                                                                    injection and spy buffer contents, the
             and owners, the L1 pipeline, the L1A queue, the event   derandomizer's pointers and complete events, the
             being built (rolled back), the readout event number,    SRAM pin registers (a host write whose address has
             the spy, the injection player (it restarts at crossing  gone out completes), the bridge's synchronizers and
