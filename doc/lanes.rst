@@ -77,10 +77,14 @@ find random idle windows in it, take them for an edge and walk the delay away be
 idle comes. The tap register and the DELAYF count are kept through the frame reset, but
 every resync reloads the start tap.
 
-A lane in data that brings one crossing without a transition (two aligned frames all 0 or
-all 1, which no valid word can be because of the two parity rules) is marked stuck and stays
-down until the next resync. Parity errors are counted but do not take the lane down, because
-the core clears the affected stub itself.
+A data crossing is without a transition when its own two aligned frames are together all 0
+or all 1, that is when all 14 bits are equal, which the two parity rules exclude for every
+valid word. Frame 2 of one crossing and frame 1 of the next are never compared. A lane in
+data that brings four such crossings in a row is marked stuck (``STATUS`` bit 7) and is down
+from the next crossing on until the next resync. A single wrong bit makes at most one
+crossing without a transition, so it never takes the lane down, while a line held high or
+low gives one in every crossing and is caught after four. Parity errors are counted but do
+not take the lane down, because the core clears the affected stub itself.
 
 Signal detect is high while the lane has shown a transition in the last 80 frames (998 ns,
 the specification's 1 us). A frame counts when its seven bits are not all equal or when its

@@ -69,6 +69,10 @@ module tf_lane_rx
   localparam int ZONE_MIN = 3;
   localparam int VERIFY_FRAMES = 16;
 
+  // A single wrong bit can leave at most one crossing without a transition, while a held line
+  // gives one in every crossing, so a lane is taken down after STUCK_CROSSINGS in a row.
+  localparam int STUCK_CROSSINGS = 4;
+
   // A start inside a region can score few idle windows, so after NOISY_BLOCKS blocks in a row
   // without a clean one the walk climbs anyway. On the data before the idle it stops at
   // ESCAPE_LIMIT and starts again.
@@ -188,22 +192,25 @@ module tf_lane_rx
   // frame checks, with the compares of the previous frame registered along with it
   logic [13:0] pair;
   logic [6:0]  prbs_mismatch;
-  logic        first, parity_good, idle_pair, no_transition, frame_parity_error;
-  logic        last_idle, last_zero, last_ones, last_odd, last_board;
+  logic        first, parity_good, idle_pair, flat_crossing, frame_parity_error;
+  logic        last_idle, frame1_zero, frame1_ones, last_odd, last_board;
 
   always_ff @(posedge clk) begin
-    last_idle  <= q == IDLE_FRAME1;
-    last_zero  <= q == '0;
-    last_ones  <= q == '1;
-    last_odd   <= ^q;
-    last_board <= q[6:1] == expected_id[11:6];
+    last_idle   <= q == IDLE_FRAME1;
+    frame1_zero <= first && q == '0;
+    frame1_ones <= first && q == '1;
+    last_odd    <= ^q;
+    last_board  <= q[6:1] == expected_id[11:6];
   end
 
   assign pair = {q_last, q};
   assign parity_good = last_odd && !(^q);
   assign frame_parity_error = first ? !(^q) : ^q;
   assign idle_pair = last_idle && q == IDLE_FRAME2;
-  assign no_transition = (last_zero && q == '0) || (last_ones && q == '1);
+
+  // A crossing is flat when its own frame 1 and frame 2 are together all 0 or all 1. Frame 2
+  // of one crossing and frame 1 of the next are never compared.
+  assign flat_crossing = (frame1_zero && q == '0) || (frame1_ones && q == '1);
 
   // PRBS-7, x^7 + x^6 + 1: every bit equals the XOR of the bits six and seven before it
   always_comb begin
@@ -218,7 +225,7 @@ module tf_lane_rx
   logic [4:0]        count;
   logic [2:0]        block_frames, align_tries;
   logic              block_clean;
-  logic [1:0]        block_hits, noisy_count, clean_run;
+  logic [1:0]        block_hits, noisy_count, clean_run, flat_count;
   logic [4:0]        frames_left;
   logic [6:0]        next_tap;
   logic              writing, normal, id_good, enter_ready, enter_data, ready_next, data_next;
@@ -327,6 +334,7 @@ module tf_lane_rx
       order         <= 1'b0;
       id_match      <= 1'b0;
       stuck         <= 1'b0;
+      flat_count    <= '0;
       received_id   <= '0;
       arrival       <= '0;
       block_frames  <= 3'd1;
@@ -348,6 +356,7 @@ module tf_lane_rx
       if (resync) writing <= 1'b0;
       id_match     <= 1'b0;
       stuck        <= 1'b0;
+      flat_count   <= '0;
       arrival      <= '0;
       block_frames <= 3'd1;
       block_hits   <= '0;
@@ -516,9 +525,14 @@ module tf_lane_rx
           end
         end
 
+        // flat crossings in a row, counted at each frame 2
         DATA: begin
           writing <= 1'b1;
-          if (no_transition) stuck <= 1'b1;
+          if (!first) begin
+            if (!flat_crossing) flat_count <= '0;
+            else if (flat_count == 2'(STUCK_CROSSINGS - 1)) stuck <= 1'b1;
+            else flat_count <= flat_count + 2'd1;
+          end
         end
 
         default: state <= WAIT;
@@ -550,7 +564,8 @@ module tf_lane_rx
       stuck_next    = 1'b0;
     end else if (enter_data) begin
       id_match_next = id_good;
-    end else if (state == DATA && no_transition) begin
+    end else if (flat_crossing && flat_count == 2'(STUCK_CROSSINGS - 1)) begin
+      // The flat count leaves 0 only in DATA, so it stands in for the state here.
       stuck_next = 1'b1;
     end
   end
