@@ -366,15 +366,18 @@ the tag of the entry it reads at the falling frame clock edge, three bits (5.3 n
 the ODDR71B takes the entry at the rising edge. An entry that is not marked written in the
 read pointer's lap was not written at least 5.3 ns earlier in this lap. It goes out as the
 idle frame of its position, so a stale word never reaches the pins, and a frame 1 entry
-counts an output slip. This also ends each run cleanly. After the core resync the previous
-run's read goes on until the right side's resync and meets the entries that the core no
-longer wrote. The check at ``OUTPUT_START`` is the start error. One lowers
-``OUTPUT_START`` until the start error appears and takes the lowest setting without it,
-which leaves between 5.3 and 17.8 ns from the write of the first entry to its read. The
-tag takes the same LUT RAM read path as the data, so on the board the check includes the
-routed delay of that path. ``OUTPUT_START`` must lie after the first output word of the
-run, which comes one core pipeline latency after the release. The lane testbench finds
-288 or 289, and the testbench at the pins 293 to 295.
+counts an output slip. A frame 2 goes out as data only when the frame 1 of its word did, and
+otherwise as the idle frame 2, so a word is sent whole or as the idle word. This also ends
+each run cleanly. After the core resync the previous run's read goes on until the right
+side's resync and meets the entries that the core no longer wrote. For example, when that
+read reaches entry 0, which the core now rewrites as not written, entry 1 still carries the
+written tag of the old lap, and both frames of that crossing go out idle. The check at
+``OUTPUT_START`` is the start error. One lowers ``OUTPUT_START`` until the start error
+appears and takes the lowest setting without it, which leaves between 5.3 and 17.8 ns from
+the write of the first entry to its read. The tag takes the same LUT RAM read path as the
+data, so on the board the check includes the routed delay of that path. ``OUTPUT_START``
+must lie after the first output word of the run, which comes one core pipeline latency after
+the release. The lane testbench finds 288 or 289, and the testbench at the pins 293 to 295.
 
 The start occupancy in the output lanes' ``STATUS`` is the synchronized write pointer
 minus the read pointer at the start frame. It lags the writes by about two frames and is

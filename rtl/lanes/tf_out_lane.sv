@@ -4,7 +4,8 @@
 // start frame and then reads one entry per frame without looking at a flag, so the start
 // setting alone fixes the latency. Each entry's tag is checked at the falling frame clock edge
 // before the serializer takes it, and an entry that was not written at least three bits
-// earlier in the current lap goes out as the idle frame, so a stale word is never sent.
+// earlier in the current lap goes out as the idle frame, so a stale word is never sent. A
+// frame 2 goes out as data only after its frame 1 did, so a word is sent whole or not at all.
 module tf_out_lane
   import tf_pkg::*;
 #(
@@ -97,7 +98,7 @@ module tf_out_lane
   logic [5:0] read_pointer;
   logic [7:0] entry;
   logic [6:0] prbs, prbs_next, id_frame, data_frame, other_frame, frame;
-  logic       early_stale, use_data;
+  logic       early_stale, use_data, frame1_sent;
 
   // slip count, kept through a frame reset and stopped at 65535 by the carry out of its sum
   /* verilator lint_off PROCASSINIT */
@@ -138,7 +139,9 @@ module tf_out_lane
     else                other_frame = send_first ? IDLE_FRAME1 : IDLE_FRAME2;
   end
 
-  assign use_data = !frame_rst && !prbs_mode && send_data;
+  // After the core resync entry 0 is rewritten as not written while entry 1 can still carry
+  // the written tag of the old lap. Frame 2 therefore also waits for its own frame 1.
+  assign use_data = !frame_rst && !prbs_mode && send_data && (send_first || frame1_sent);
   assign frame    = (use_data && !early_stale) ? data_frame : other_frame;
 
   always_ff @(posedge frame_clk) begin
@@ -153,6 +156,8 @@ module tf_out_lane
         start_error     <= early_stale;
       end
     end
+
+    frame1_sent <= send_first && use_data && !early_stale;
 
     if (frame_rst) prbs <= '1;
     else if (prbs_mode) prbs <= prbs_next;
