@@ -288,7 +288,8 @@ Address                 Name         Bits  Access Contents
                                                   expected board, 5:0 expected link, 16 PRBS-7
                                                   check instead of training, 0
 0x06000001 + 0x10 l     STATUS       31:0  R      3:0 state, 4 lane up, 5 trained, 6 ID match,
-                                                  7 stuck crossing seen, 14:8 DELAYF tap, 15
+                                                  7 stuck (four crossings in a row without a
+                                                  transition), 14:8 DELAYF tap, 15
                                                   delay at its end, 18:16 slip, 19 frame order,
                                                   31:20 received ID
 0x06000002 + 0x10 l     ARRIVAL      11:0  R      frame of the link ID after the side's resync

@@ -77,10 +77,14 @@ find random idle windows in it, take them for an edge and walk the delay away be
 idle comes. The tap register and the DELAYF count are kept through the frame reset, but
 every resync reloads the start tap.
 
-A lane in data that brings one crossing without a transition (two aligned frames all 0 or
-all 1, which no valid word can be because of the two parity rules) is marked stuck and stays
-down until the next resync. Parity errors are counted but do not take the lane down, because
-the core clears the affected stub itself.
+A data crossing is without a transition when its own two aligned frames are together all 0
+or all 1, that is when all 14 bits are equal, which the two parity rules exclude for every
+valid word. Frame 2 of one crossing and frame 1 of the next are never compared. A lane in
+data that brings four such crossings in a row is marked stuck (``STATUS`` bit 7) and is down
+from the next crossing on until the next resync. A single wrong bit makes at most one
+crossing without a transition, so it never takes the lane down, while a line held high or
+low gives one in every crossing and is caught after four. Parity errors are counted but do
+not take the lane down, because the core clears the affected stub itself.
 
 Signal detect is high while the lane has shown a transition in the last 80 frames (998 ns,
 the specification's 1 us). A frame counts when its seven bits are not all equal or when its
@@ -362,16 +366,20 @@ the tag of the entry it reads at the falling frame clock edge, three bits (5.3 n
 the ODDR71B takes the entry at the rising edge. An entry that is not marked written in the
 read pointer's lap was not written at least 5.3 ns earlier in this lap. It goes out as the
 idle frame of its position, so a stale word never reaches the pins, and a frame 1 entry
-counts an output slip. This also ends each run cleanly. After the core resync the previous
-run's read goes on until the right side's resync and meets the entries that the core no
-longer wrote. The word being sent when the right side's resync comes can lose its frame 2 to
-the first idle frame, which then fails frame 2's parity. The check at ``OUTPUT_START`` is the start error. One lowers
+counts an output slip. A frame 2 goes out as data only when the frame 1 of its word did, and
+otherwise as the idle frame 2, so a word is sent whole or as the idle word. This also ends
+each run cleanly. After the core resync the previous run's read goes on until the right
+side's resync and meets the entries that the core no longer wrote. For example, when that
+read reaches entry 0, which the core now rewrites as not written, entry 1 still carries the
+written tag of the old lap, and both frames of that crossing go out idle. The word being
+sent when the right side's resync comes can lose its frame 2 to the first idle frame, which
+then fails frame 2's parity. The check at ``OUTPUT_START`` is the start error. One lowers
 ``OUTPUT_START`` until the start error appears and takes the lowest setting without it,
-which leaves between 5.3 and 17.8 ns from the write of the first entry to its read. The
-tag takes the same LUT RAM read path as the data, so on the board the check includes the
-routed delay of that path. ``OUTPUT_START`` must lie after the first output word of the
-run, which comes one core pipeline latency after the release. The lane testbench finds
-288 or 289, and the testbench at the pins 293 to 295.
+which leaves between 5.3 and 17.8 ns from the write of the first entry to its read. The tag
+takes the same LUT RAM read path as the data, so on the board the check includes the routed
+delay of that path. ``OUTPUT_START`` must lie after the first output word of the run, which
+comes one core pipeline latency after the release. The lane testbench finds 288 or 289, and
+the testbench at the pins 293 to 295.
 
 The start occupancy in the output lanes' ``STATUS`` is the synchronized write pointer
 minus the read pointer at the start frame. It lags the writes by about two frames and is
