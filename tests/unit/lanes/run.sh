@@ -51,7 +51,7 @@ run() {
   local p f
   p=$(echo "$line" | cut -d' ' -f1)
   f=$(echo "$line" | cut -d' ' -f3)
-  grep -E '^(training|back-to-back|pins|FIFO|output start|release|domain resets|start edges|start taps|solutions|boundary: [0-9])' "$log" | sed "s/^/$name: /"
+  grep -E '^(training|back-to-back|pins|FIFO|output start|release|domain resets|start edges|start taps|solutions|run end|boundary: [0-9])' "$log" | sed "s/^/$name: /"
   if [ "$expect" = pass ]; then
     passed=$((passed + p))
     failed=$((failed + f))

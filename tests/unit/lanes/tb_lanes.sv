@@ -145,6 +145,8 @@ module tb_lanes;
   int  parity_flip [LANES];
   int  wrong_board_lane = -1;
   bit  force_high [LANES], force_low [LANES];
+  int  override_from [LANES], override_count [LANES];
+  logic [13:0] override_words [LANES][4];
   logic sender_pad [LANES];
 
   function automatic logic [11:0] expected_id(input int lane);
@@ -162,6 +164,8 @@ module tb_lanes;
   // Word of a lane in crossing k, after the latest resync the senders had taken by then
   function automatic logic [13:0] sender_word(input int lane, input int k);
     int start = -1;
+    if (k >= override_from[lane] && k < override_from[lane] + override_count[lane])
+      return override_words[lane][k - override_from[lane]];
     foreach (resync_crossings[i])
       if (resync_crossings[i] + SENDER_LATENCY <= k) start = resync_crossings[i] + SENDER_LATENCY;
     if (start < 0) return lane_frames(data_word(lane, k + 3000));
@@ -231,6 +235,30 @@ module tb_lanes;
       begin @(posedge left_clk); #1 left_resync = 1'b1; @(posedge left_clk); #1 left_resync = 1'b0; end
       begin @(posedge right_clk); #1 right_resync = 1'b1; @(posedge right_clk); #1 right_resync = 1'b0; end
       begin @(posedge core_clk); #1 resync = 1'b1; @(posedge core_clk); #1 resync = 1'b0; end
+    join
+  endtask
+
+  // A resync as the fast command logic of the top gives it: the core strobe from the given core
+  // edge, and each frame side's strobe from a level raised the given number of core cycles after
+  // the core takes its strobe, taken by a frame register and an edge detect.
+  longint core_edge_time;
+
+  always @(posedge core_clk) core_edge_time = $time;
+
+  task automatic send_resync_split(input longint core_edge, input int side_cycles, output int k);
+    resync_count++;
+    k = int'((core_edge - FIRST_EDGE) / CROSSING);
+    resync_crossings.push_back(k);
+    if (core_edge - CORE / 2 > $time) #(core_edge - CORE / 2 - $time);
+    @(posedge core_clk);
+    #1 resync = 1'b1;
+    @(posedge core_clk);
+    #1 resync = 1'b0;
+    repeat (side_cycles) @(posedge core_clk);
+    #1;
+    fork
+      begin repeat (2) @(posedge left_clk); #1 left_resync = 1'b1; @(posedge left_clk); #1 left_resync = 1'b0; end
+      begin repeat (2) @(posedge right_clk); #1 right_resync = 1'b1; @(posedge right_clk); #1 right_resync = 1'b0; end
     join
   endtask
 
@@ -408,6 +436,88 @@ module tb_lanes;
     end
   end
 
+  // Probed lanes: each crossing from PROBE_BEFORE before the words that the sender replaced to
+  // PROBE_AFTER after them, as the core takes it in slot 1, one bit per crossing
+  localparam int PROBE_BEFORE = 4;
+  localparam int PROBE_AFTER = 12;
+
+  int          probe_from [LANES], probe_wrong [LANES];
+  logic [31:0] probe_seen [LANES], probe_down [LANES];
+
+  always @(posedge core_clk) begin
+    if (in_run && in_slot == 2'd1) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (probe_from[lane] >= 0) begin
+          int k, offset;
+          k = data_index + resync_crossings[$] + SENDER_LATENCY + 129;
+          offset = k - probe_from[lane] + PROBE_BEFORE;
+          if (offset >= 0 && offset < PROBE_BEFORE + override_count[lane] + PROBE_AFTER) begin
+            probe_seen[lane][offset] = 1'b1;
+            if (!in_lane_up[lane]) probe_down[lane][offset] = 1'b1;
+            else if ({frame1[lane], in_frame[lane]} != sender_word(lane, k)) probe_wrong[lane]++;
+          end
+        end
+      end
+    end
+  end
+
+  task automatic probe_lane(input int lane, input int from, input int count, input logic [13:0] first,
+                            input logic [13:0] second, input logic [13:0] third, input logic [13:0] fourth);
+    skip_lane[lane] = 1'b1;
+    override_words[lane][0] = first;
+    override_words[lane][1] = second;
+    override_words[lane][2] = third;
+    override_words[lane][3] = fourth;
+    override_count[lane] = count;
+    override_from[lane] = from;
+    probe_seen[lane] = '0;
+    probe_down[lane] = '0;
+    probe_wrong[lane] = 0;
+    probe_from[lane] = from;
+  endtask
+
+  function automatic int ones(input logic [31:0] bits);
+    int count = 0;
+    for (int index = 0; index < 32; index++) count += int'(bits[index]);
+    return count;
+  endfunction
+
+  // A lane that is not held must stay up through its words and after them. A held lane must
+  // stay up for its first three crossings and be down from the crossing after the fourth.
+  task automatic check_probe(input int lane, input string what, input int errors, input bit held);
+    logic [31:0] word, window, early, after;
+    bit          failed_access;
+    int          span;
+    span   = PROBE_BEFORE + override_count[lane] + PROBE_AFTER;
+    window = (32'd1 << span) - 32'd1;
+    after  = window & ~((32'd1 << (PROBE_BEFORE + override_count[lane])) - 32'd1);
+    early  = ((32'd1 << (PROBE_BEFORE + 3)) - 32'd1);
+    check(probe_seen[lane] == window, $sformatf("%s, lane %0d: %0d of %0d crossings seen by the core",
+                                             what, lane, ones(probe_seen[lane]), span));
+    check(probe_wrong[lane] == 0, $sformatf("%s, lane %0d: %0d crossings up with other frames than sent",
+                                            what, lane, probe_wrong[lane]));
+    host(lane_domain(lane), 1'b0, lane, 3, 0, word, failed_access);
+    check(word[15:0] == 16'(errors), $sformatf("%s, lane %0d: %0d error words, expected %0d",
+                                               what, lane, word[15:0], errors));
+    host(lane_domain(lane), 1'b0, lane, 1, 0, word, failed_access);
+    if (!held) begin
+      check(word[4] && !word[7], $sformatf("%s, lane %0d: STATUS %h, up %b and stuck %b, expected up and not stuck",
+                                           what, lane, word, word[4], word[7]));
+      check(probe_down[lane] == 0, $sformatf("%s, lane %0d: down in %0d of %0d crossings, %0d of them after the words",
+                                             what, lane, ones(probe_down[lane]), span, ones(probe_down[lane] & after)));
+    end else begin
+      check(!word[4] && word[7], $sformatf("%s, lane %0d: STATUS %h, up %b and stuck %b, expected stuck",
+                                           what, lane, word, word[4], word[7]));
+      check((probe_down[lane] & early) == 0,
+            $sformatf("%s, lane %0d: down in %0d of the %0d crossings before the fourth held one", what, lane,
+                      ones(probe_down[lane] & early), PROBE_BEFORE + 3));
+      check((probe_down[lane] & after) == after,
+            $sformatf("%s, lane %0d: up in %0d of the %0d crossings after the held ones", what, lane,
+                      ones(~probe_down[lane] & after), PROBE_AFTER));
+    end
+    probe_from[lane] = -1;
+  endtask
+
   // output words from the core side, one per crossing
   int      out_index = 0;
   longint  out_time [1024];
@@ -438,6 +548,23 @@ module tb_lanes;
   longint out_latency [OUT_LANES];
   bit     out_latency_varies [OUT_LANES];
   bit     out_prbs_check [OUT_LANES];
+  int     out_first_index [OUT_LANES];
+  longint out_first_bit [OUT_LANES];
+
+  // Run end watch: while it is on, a word of the run that ends is taken as whole when its index
+  // lies from end_low to end_high, and end_due is the first bit of the word at FIFO entries 0
+  // and 1. Either idle frame counts as idle in either position, because the frame order starts
+  // again at the frame side's resync and can move the grid by a frame.
+  function automatic bit idle_frame(input logic [6:0] frame);
+    return frame == IDLE_FRAME1 || frame == IDLE_FRAME2;
+  endfunction
+
+  bit          end_watch = 1'b0;
+  int          end_low, end_high;
+  longint      end_due;
+  int          end_whole [OUT_LANES], end_idle [OUT_LANES], end_broken [OUT_LANES], end_cut [OUT_LANES];
+  bit          end_due_seen [OUT_LANES];
+  logic [13:0] end_due_frames [OUT_LANES];
 
   for (genvar lane = 0; lane < OUT_LANES; lane++) begin : out_decode
     logic [13:0] stream = '0;
@@ -463,6 +590,30 @@ module tb_lanes;
           word = {stream[13:8], stream[6:1]};
           index = int'((12'(word - 12'(3 * lane)) * 12'd3511) & 12'hFFF);
           expected = out_stage[lane] == 2 && out_expected[lane] >= 0 && index == (out_expected[lane] & 12'hFFF);
+
+          if (end_watch && out_stage[lane] == 2) begin
+            longint      first_bit;
+            logic [11:0] distance;
+            first_bit = $time - 14 * BIT;
+            distance = 12'(index - end_low);
+            if (first_bit > end_due - BIT / 2 && first_bit < end_due + BIT / 2) begin
+              end_due_seen[lane] = 1'b1;
+              end_due_frames[lane] = stream;
+            end
+            if (stream == lane_frames(word) && distance <= 12'(end_high - end_low)) begin
+              end_whole[lane]++;
+            end else if (idle_frame(stream[13:7]) && idle_frame(stream[6:0])) begin
+              end_idle[lane]++;
+            end else if (idle_frame(stream[13:7])) begin
+              end_broken[lane]++;
+              $display("%0t ns output lane %0d sent idle frame 1 %b with data frame 2 %b, %0d ns after the word at FIFO entries 0 and 1",
+                       $time / 1000, lane, stream[13:7], stream[6:0], (first_bit - end_due) / 1000);
+            end else if (idle_frame(stream[6:0])) begin
+              end_cut[lane]++;
+              $display("%0t ns output lane %0d sent data frame 1 %b with idle frame 2 %b, %0d ns after the word at FIFO entries 0 and 1",
+                       $time / 1000, lane, stream[13:7], stream[6:0], (first_bit - end_due) / 1000);
+            end
+          end
           if (stream == {IDLE_FRAME1, IDLE_FRAME2} && !expected) begin
             if (out_stage[lane] == 2) out_errors[lane]++;
           end else if (stream == lane_frames({6'd9, 6'(lane)}) && !expected) begin
@@ -475,7 +626,11 @@ module tb_lanes;
             if (out_expected[lane] >= 0 && index != (out_expected[lane] & 12'hFFF)) out_errors[lane]++;
             // first bit of this word started 14 bits ago
             latency = $time - 14 * BIT - out_time[index % 1024];
-            if (out_words[lane] == 0) out_latency[lane] = latency;
+            if (out_words[lane] == 0) begin
+              out_latency[lane] = latency;
+              out_first_index[lane] = index;
+              out_first_bit[lane] = $time - 14 * BIT;
+            end
             else if (latency != out_latency[lane]) out_latency_varies[lane] = 1'b1;
             out_words[lane]++;
             out_expected[lane] = index + 1;
@@ -499,6 +654,49 @@ module tb_lanes;
 
   task automatic wait_crossings(input int count);
     repeat (count) @(posedge reference);
+  endtask
+
+  // Output run end at a RESYNC, at the next word of the run a multiple of 16 words after its
+  // first, which sits at FIFO entries 0 and 1. Its frame 1 tag is checked 11 bits before the
+  // decoder sees its first bit: three bits before the ODDR71B takes it, a frame and half a bit
+  // to the pin, and half a bit to the decoder's sample. The core takes the strobe at least
+  // `ahead` core cycles and 2 ns before that check, and the frame sides three core cycles later,
+  // as the latest resync slot of the top gives them.
+  localparam int TAG_LEAD = 11 * BIT;
+
+  task automatic run_end(input string what, input int ahead, output int k);
+    longint due, taken;
+    int     words;
+    words = 16;
+    while (out_first_bit[0] + longint'(words) * CROSSING < $time + 4 * CROSSING) words += 16;
+    due = out_first_bit[0] + longint'(words) * CROSSING;
+    taken = due - TAG_LEAD - 2000 - ahead * CORE;
+    taken = core_edge_time + ((taken - core_edge_time) / CORE) * CORE;
+    end_low = out_first_index[0] + words - 32;
+    end_high = end_low + 48;
+    end_due = due;
+    for (int lane = 0; lane < OUT_LANES; lane++) begin
+      end_whole[lane] = 0;
+      end_idle[lane] = 0;
+      end_broken[lane] = 0;
+      end_cut[lane] = 0;
+      end_due_seen[lane] = 1'b0;
+    end
+    end_watch = 1'b1;
+    send_resync_split(taken - CORE, 3, k);
+    wait_crossings(12);
+    end_watch = 1'b0;
+    for (int lane = 0; lane < OUT_LANES; lane++) begin
+      check(end_due_seen[lane] && end_whole[lane] > 0,
+            $sformatf("run end %s: output lane %0d sent %0d words of the run, the word at FIFO entries 0 and 1 %s",
+                      what, lane, end_whole[lane], end_due_seen[lane] ? "seen" : "not seen"));
+      check(end_broken[lane] == 0,
+            $sformatf("run end %s: output lane %0d sent %0d crossings with one idle and one data frame, the word at FIFO entries 0 and 1 as %b %b",
+                      what, lane, end_broken[lane], end_due_frames[lane][13:7], end_due_frames[lane][6:0]));
+    end
+    $display("run end %s: word %0d of the run at FIFO entries 0 and 1 left lane 0 as %b %b, %0d whole, %0d idle, %0d cut by the frame resync",
+             what, words, end_due_frames[0][13:7], end_due_frames[0][6:0], end_whole[0], end_idle[0], end_cut[0]);
+    clear_outputs();
   endtask
 
   // latency from the pins of the latest lane to slot 0 of the first data crossing
@@ -753,6 +951,79 @@ module tb_lanes;
           $sformatf("%0d trainings left the eye of the first at the same phase, %0d moved the word end", left_eye, moved_word));
   endtask
 
+  // Bit errors, held lines and run ends, started from the scenario below. They run in a process
+  // of their own because Verilator 5.046 splits a longer scenario into C++ functions that lose
+  // the join of the fork in send_resync.
+  bit word_checks = 1'b0;
+
+  initial begin
+    logic [31:0] value;
+    bit          error;
+    int          k;
+    wait (word_checks);
+
+    // Lane words with one wrong parity bit, and held lines, on lanes in data. Frames of two
+    // crossings are never compared, and only four crossings in a row with all 14 bits equal mark
+    // a lane stuck.
+    begin
+      int from;
+      int probed [8];
+      probed = '{1, 19, 2, 16, 10, 23, 14, 24};
+      foreach (probed[index]) host(lane_domain(probed[index]), 1'b1, probed[index], 3, 0, value, error);
+      from = crossing_now + 6;
+      probe_lane(1, from, 2, {7'b0000001, 7'b0000000}, {7'b0000000, 7'b0000011}, '0, '0);
+      probe_lane(19, from, 2, {7'b0000001, 7'b1111111}, {7'b1111111, 7'b0000000}, '0, '0);
+      probe_lane(2, from, 1, '0, '0, '0, '0);
+      probe_lane(16, from, 1, '1, '1, '1, '1);
+      probe_lane(10, from, 3, '0, '0, '0, '0);
+      probe_lane(23, from, 3, '1, '1, '1, '1);
+      probe_lane(14, from, 4, '0, '0, '0, '0);
+      probe_lane(24, from, 4, '1, '1, '1, '1);
+      wait_crossings(40);
+      check_probe(1, "empty word, then 0x001 with its frame 1 parity bit inverted", 1, 1'b0);
+      check_probe(19, "0x03F with its frame 2 parity bit inverted, then 0xFC0", 1, 1'b0);
+      check_probe(2, "one crossing of 14 zeros", 1, 1'b0);
+      check_probe(16, "one crossing of 14 ones", 1, 1'b0);
+      check_probe(10, "three crossings of 14 zeros", 3, 1'b0);
+      check_probe(23, "three crossings of 14 ones", 3, 1'b0);
+      check_probe(14, "line held low for four crossings", 4, 1'b1);
+      check_probe(24, "line held high for four crossings", 4, 1'b1);
+    end
+
+    // Run ends. The first RESYNC comes with the earliest output start, whose FIFO holds about a
+    // word, the others with a start six crossings later.
+    begin
+      int later;
+      later = output_start + 12;
+      host(1, 1'b1, 255, 2, 32'(later), value, error);
+      check(!in_lane_up[14] && !in_lane_up[24], $sformatf("held lanes up before the next RESYNC: lane 14 %b, lane 24 %b",
+                                                          in_lane_up[14], in_lane_up[24]));
+      skip_lane = '1;
+      run_end("at the earliest output start", 2, k);
+      for (int trial = 0; trial < 3; trial++) begin
+        int waited;
+        waited = 0;
+        while (out_words[0] == 0 && waited < 200) begin
+          wait_crossings(1);
+          waited++;
+        end
+        check(out_words[0] > 0, $sformatf("no output data %0d crossings after a RESYNC", waited));
+        if (trial == 0) begin
+          host(0, 1'b0, 14, 1, 0, value, error);
+          check(value[4] && !value[7], $sformatf("held lane 14 after the next RESYNC: STATUS %h", value));
+          host(1, 1'b0, 24, 1, 0, value, error);
+          check(value[4] && !value[7], $sformatf("held lane 24 after the next RESYNC: STATUS %h", value));
+        end
+        if (trial == 0) run_end($sformatf("at output start %0d", later), 2, k);
+        else if (trial == 1) run_end($sformatf("at output start %0d, a core cycle later", later), 1, k);
+        else run_end($sformatf("at output start %0d, a core cycle earlier", later), 3, k);
+      end
+      host(1, 1'b1, 255, 2, 32'(output_start), value, error);
+    end
+
+    word_checks = 1'b0;
+  end
+
   initial begin
     if (!$value$plusargs("start_edge_left=%d", start_edge_left)) start_edge_left = 0;
     if (!$value$plusargs("start_edge_right=%d", start_edge_right)) start_edge_right = 3;
@@ -769,6 +1040,9 @@ module tb_lanes;
       prbs_from[lane] = -1;
       flip_bits[lane] = 0;
       parity_flip[lane] = -1;
+      override_from[lane] = -1;
+      override_count[lane] = 0;
+      probe_from[lane] = -1;
       force_high[lane] = 1'b0;
       force_low[lane] = 1'b0;
     end
@@ -1240,6 +1514,24 @@ module tb_lanes;
     out_prbs_check[1] = 1'b1;
     wait_crossings(30);
     check(out_prbs_errors[1] == 0, $sformatf("output PRBS errors %0d", out_prbs_errors[1]));
+
+    // Every lane back in data. The bit error and run end checks come last, so that the checks
+    // above see the same jitter as before them.
+    prbs_from[22] = -1;
+    out_prbs_check[1] = 1'b0;
+    host(1, 1'b1, 22, 0, 32'(expected_id(22)), value, error);
+    host(1, 1'b1, 33, 0, 32'd0, value, error);
+    send_resync(k);
+    skip_lane = '0;
+    clear_watch();
+    clear_outputs();
+    data_errors = 0;
+    data_crossings = 0;
+    wait_crossings(SENDER_LATENCY + 200);
+    check_training(k, '1, worst);
+    check(data_errors == 0 && data_crossings > 40, $sformatf("%0d data errors after the PRBS checks", data_errors));
+    word_checks = 1'b1;
+    wait (!word_checks);
 
     begin
       int trainings;
