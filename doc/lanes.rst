@@ -708,6 +708,19 @@ skews spread over 0 to 270 ns, a random bit phase and 60 ps of jitter. Each run 
   every lane up without a host write, with the same input and output latency as before;
 - PRBS-7 on a DT lane (no errors, then exactly six bit errors for two flipped bits) and on
   an output lane;
+- after a resync that brings every lane back to data, single wrong parity bits and held
+  lines on eight lanes. The empty word followed by ``0x001`` with frame 1's parity bit
+  inverted (``0000001 0000000``, ``0000000 0000011``), its mirror with ones (``0x03F`` with
+  frame 2's parity bit inverted, then ``0xFC0``), and one or three crossings of 14 equal bits
+  count one error word per bad frame and leave the lane up in every crossing, with its frames
+  as sent. A line held low or high for four crossings is up for the first three and stuck
+  from the fourth until the next RESYNC;
+- four RESYNCs, each with the frame sides' strobe three core cycles after the core's as the
+  top can deliver it, placed so that the next word a multiple of 16 words into the run sits
+  at output FIFO entries 0 and 1 while the core's strobe lands about two core cycles before
+  the tag check of entry 0, and one core cycle later and earlier than that. The first comes
+  at the earliest ``OUTPUT_START``, the others at a start six crossings later, where the FIFO
+  holds several words. No crossing may go out with an idle frame 1 and a data frame 2;
 - at every falling frame clock edge, each FIFO's write and ``up`` bit equal what the
   receiver's registered state of that frame gives, which checks the next-state lines that
   load the write registers a frame ahead;
