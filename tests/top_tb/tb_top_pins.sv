@@ -868,9 +868,9 @@ module tb_top_pins;
   task automatic spy_checks;
     longint      k;
     int          run_number, first, wrong_frames, wrong, shift, candidates, repeats, high_bits, played;
-    int          expected [COUNTERS];
-    logic [31:0] control, low, high, counts [COUNTERS];
-    logic [2:0]  statuses [COUNTERS];
+    int          expected [COUNTERS], refused;
+    logic [31:0] control, low, high, rdata, counts [COUNTERS];
+    logic [2:0]  status, statuses [COUNTERS];
     logic [59:0] spy [IMAGE_CROSSINGS];
     string       detail;
 
@@ -883,6 +883,16 @@ module tb_top_pins;
     for (int index = PLAY_START + 200; index < PLAY_START + 1200; index++)
       for (int lane = 0; lane < LANES; lane++)
         word_override[(runs[run_number].first_idle + 129 + index) * LANES + lane] = EMPTY_WORD;
+
+    // The counters keep what the runs before counted, commissioning included, so every one is
+    // cleared before the release of this run.
+    drain();
+    refused = 0;
+    for (int counter = 0; counter < COUNTERS; counter++) begin
+      host(1'b1, counter_address(counter), 32'h0000_FFFF, rdata, status);
+      if (status != 3'd0) refused++;
+    end
+    if (dut.in_run) $fatal(1, "the counters were cleared after the release of the play run");
     wait_until(crossing_time(k + SENDER_LATENCY + 129 + PLAY_START));
     write_register(INJECT_CONTROL_REGISTER, 3);
     wait_crossings(IMAGE_CROSSINGS + 3 * LIMIT_CROSSINGS + 20);
@@ -968,9 +978,9 @@ module tb_top_pins;
     end
     wrong = 0;
     foreach (counts[counter]) if (statuses[counter] != 3'd0 || counts[counter] != 32'(expected[counter])) wrong++;
-    check(seen < SEEN && wrong == 0, "11 counts of a run with played crossings",
-          $sformatf("%0d data crossings, %0d of them played; %0d of %0d counters differ from the bench's counts; read (bench): %s",
-                    seen, played, wrong, COUNTERS, counts_text(counts, statuses, expected)));
+    check(seen < SEEN && wrong == 0 && refused == 0, "11 counts of a run with played crossings",
+          $sformatf("%0d data crossings, %0d of them played; %0d clearing writes refused, %0d of %0d counters differ from the bench's counts; read (bench): %s",
+                    seen, played, refused, wrong, COUNTERS, counts_text(counts, statuses, expected)));
   endtask
 
   // data bits of a lane word changed, each frame's parity kept right or wrong as it was
