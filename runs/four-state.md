@@ -50,3 +50,11 @@ configuration values, which took the SRAM write enable out of X before the first
   hierarchical names inside the design.
 - The lanes have 0 to 25 ns of skew, the release settings are the defaults, and there is no
   register traffic over the Ethernet pins.
+
+## Run at 075109d
+
+`make four-state` ran on a clean clone of commit 075109d, with the domain resets asserted on
+their own clocks (`runs/long-075109d.md`): 2,151 passed, 0 failed. The top run checks that the
+reset requests and capture flops are set while the crossing clock is stopped and that each
+domain is in reset from the second edge of its returning clock. The SRAM write enable and
+address are still unknown before the first release, as listed above.

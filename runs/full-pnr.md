@@ -604,3 +604,73 @@ run and is kept as it is.
 | left frame (80.16) | 92.0 to 99.5 | 85.6 to 88.5 | 93.6 to 97.9 |
 | right frame (93.52 for the tag path) | 106.7 to 115.0 | 101.1 to 104.0 | 99.5 to 114.3 |
 | osc_25m (25) | 88.2 to 124.0 | 94.3 to 102.8 | 87.3 to 110.2 |
+
+## Eleventh run: the RTL repairs at 075109d, core at 106.8 to 114.0 MHz
+
+`make full` ran on a clean clone of commit 075109d with an empty HOME, from 05:03 to 06:40
+UTC, beside the long runs of `runs/long-075109d.md`. The commit carries the repairs after the
+tenth run: the lane stuck rule, the output lanes' frame 2 choice, the Ethernet parser's payload
+flags, the receive-clock detection for `led[1]`, the spy arm of a play start, the BX mismatch
+and valid track counters (257 flip-flops in the core) and domain resets asserted on their own
+clock, which turns the Ethernet reset into a synchronous net to nine unit copies. Seeds 1 to 3
+routed in 1,545 to 1,672 s. Seed 4 was still in the router's last rip-up rounds (185 to 345
+overused arcs) when `flow/full.sh` stopped it at its 5,400 s limit, so it has no routed
+figures. Hold is met on every routed seed and the committed seed's bitstream packed. `make
+full` exits 2.
+
+| Seed | Routing | core_clk | eth_clk | left_frame | right_frame (93.52) | rgmii_rxc | osc_25m | Hold |
+|---|---|---|---|---|---|---|---|---|
+| 1 (committed) | 1,672 s | 113.95 FAIL | 132.80 | 95.04 | 97.64 | 167.08 | 112.99 | 0 |
+| 2 | 1,650 s | 109.13 FAIL | 143.64 | 94.49 | 96.25 | 172.89 | 132.68 | 0 |
+| 3 | 1,545 s | 106.83 FAIL | 131.42 | 93.89 | 113.71 | 183.92 | 124.15 | 0 |
+| 4 | stopped at 5,400 s | | | | | | | |
+
+Utilization is 65,908 logic cells (79 %), 32,938 flip-flops, 133 of 208 block RAMs and 88
+multipliers.
+
+Against the tenth run seed by seed, the core is faster on seed 1 (109.34 to 113.95 MHz, the
+best figure so far) and slower on seeds 2 and 3 (111.40 to 109.13 and 110.41 to 106.83 MHz),
+and seed 4, the tenth run's best, did not route. The Ethernet clock is lower on seeds 1 and 3
+(137.67 to 132.80, 145.50 to 131.42 MHz), and so are the right frame clock on seeds 1 and 2
+and the left frame clock on seeds 1 and 3. No worst path of any clock runs through the
+repaired logic:
+
+```
+core_clk, seed 1: 8.78 ns, 2.56 ns logic, 6.22 ns routing
+  lanes.lane_io[10].fifo.gray_sync -> lanes.lane_io[10].fifo.lane_up (FIFO level check)
+core_clk, seed 3: 9.36 ns, 1.12 ns logic, 8.24 ns routing
+  lanes.readout_slot -> in_frame[106] -> core.front.station[2].local_table...block_ram.ADB7
+eth_clk, seed 1: engine_rst -> ethernet.engine.req_wdata CE, 1.29 ns logic, 6.24 ns routing
+eth_clk, seed 3: bridge.current -> bridge.payload_addr CE, 1.48 ns logic, 6.13 ns routing
+left_frame_clk, seed 2: bridge.left_target.host_addr -> lanes.left_host_rdata, 8.97 ns routing
+```
+
+The core's latest arrivals are the tenth run's: the lane frames into the ME3 local table's
+block RAM addresses (8.4 to 9.0 ns on seed 2), the FIFO level checks, a track-stage port and
+the matrix's table select. The engine's reset copy was a flop with an asynchronous preset
+before and a plain flop now, and its output was a timed synchronous input of the engine in
+both. The routed runs so far have spread over 3 to 11 MHz of core clock between the seeds of one
+design, so this run does not show the repairs to be slower or faster, and it does not show
+that they cost nothing.
+
+The routed crossings are inside their limits on every seed: the falling core edge into the
+SRAM capture clock 3.80 to 4.28 ns (limit 6.24), the capture clock into the core 1.98 to 2.58
+ns, the frame clocks' falling edge into the core 2.72 to 2.95 ns, the crossing toggle into the
+core 1.44 to 1.56 ns (limit 7). `flow/half_cycle.py` passes on the three routed seeds and
+fails on seed 4 for want of its report:
+
+| Seed | Slowest half-cycle path | Limit |
+|---|---|---|
+| 1 | 3.51 ns, ME2 address | 3.86 ns |
+| 2 | 3.52 ns, ME2 address | 3.86 ns |
+| 3 | 3.73 ns, ME2 address | 3.86 ns |
+
+`runs/full-pnr/placement-run11-seed1.png` shows seed 1 in the colours of the fourth run.
+
+| Clock | Ninth (release) | Tenth | Eleventh |
+|---|---|---|---|
+| core_clk (120.24) | 97.4 to 108.5 | 109.3 to 112.1 | 106.8 to 114.0 |
+| eth_clk (125) | 141.6 to 144.6 | 135.4 to 145.5 | 131.4 to 143.6 |
+| left frame (80.16) | 85.6 to 88.5 | 93.6 to 97.9 | 93.9 to 95.0 |
+| right frame (93.52 for the tag path) | 101.1 to 104.0 | 99.5 to 114.3 | 96.3 to 113.7 |
+| osc_25m (25) | 94.3 to 102.8 | 87.3 to 110.2 | 113.0 to 132.7 |

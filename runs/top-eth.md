@@ -45,3 +45,11 @@ The SRAM tables are loaded by backdoor and checked over Ethernet in blocks only,
 injection buffer is written and read back but never played. The testbench reaches into the
 design for the table backdoors and the bridge request count. No Ethernet reset is made here
 (the Ethernet unit testbench covers it).
+
+## Run at 075109d
+
+`make top-eth` ran on a clean clone of commit 075109d (`runs/long-075109d.md`): 69 passed, 0
+failed, in 1,232 s. The new checks of `led[1]`: dark for 30 us with a 2.5 MHz receive clock,
+lit 0.72 us after a 25 MHz clock starts (limit 1.00 us), dark 1.89 us after it stops and 2.12
+us after a 125 MHz clock stops (limit 2.30 us), and lit again 0.18 us after the 125 MHz clock
+returns.

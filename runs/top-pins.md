@@ -196,3 +196,16 @@ results: 500 passed, 0 failed, every sweep phase commissioned with the divider s
 26.02 core cycles, the same after every resync, and 25.92 core cycles after every relock at the
 seven start edges, with 0 mismatches against the model. Like every earlier pin-level run it
 was made with the IDDR71B model's setup and hold window inactive (`runs/release-1.0.md`).
+
+## After the RTL repairs, commits 075109d and 7ba6b42
+
+`make top-test` ran on clean clones of commit 075109d, which carries the repairs of the lane
+stuck rule, the output run end, the parser, `led[1]`, the spy start, the new counters and the
+reset assertion, and of 7ba6b42, which mends the bench's new readout run and changes no RTL
+(`runs/long-075109d.md`). At 7ba6b42: 514 passed, 0 failed, every sweep phase commissioned,
+24.19 to 26.02 core cycles, the same after every resync, 25.92 core cycles after every relock
+at the seven start edges, 0 mismatches against the model, and a slowest training of 86.9 of
+the 128 idle crossings. The latency table equals the release's line for line. At 075109d the
+same run gave 513 passed and 1 failed, the readout run's counter check, which had not
+cleared the counts of the commissioning before it. These runs train with the IDDR71B model's
+sampling window active.

@@ -79,3 +79,37 @@ a frame late (972a7e8).
 The script still fails at 972a7e8, on the core clock alone, as it has since it was written.
 The core clock's worst path is the FIFO occupancy check of `doc/lanes.rst`, and it stays
 above its own 120.24 MHz. Only seed 1 was run.
+
+## Lane I/O, Ethernet port and readout after the RTL repairs
+
+The unit timing scripts of the three changed parts ran on a clean clone of commit 075109d,
+seed 1, nextpnr-ecp5 0.11.1, beside the eleventh full-size run and the long runs, so the
+machine was loaded. The repairs change the lane receiver's stuck rule and the output lanes'
+frame 2 choice, the Ethernet parser's payload flags and receive-clock detection, the spy arm
+of a play start, and the reset copies of the Ethernet units.
+
+    BUILD=... tests/unit/{lanes,eth,readout}/timing.sh
+
+| Unit | Clock | Before, MHz | 075109d, MHz | Target, MHz |
+|---|---|---|---|---|
+| lane I/O | left frame | 113.47 (972a7e8) | 114.98 | 106.89 |
+| lane I/O | right frame | 126.86 (972a7e8) | 110.83 | 106.89 |
+| lane I/O | core | 127.11 FAIL (972a7e8) | 121.85 FAIL | 160.33 |
+| Ethernet port | Ethernet | 184.6 (997fbb2) | 177.5 | 166 |
+| readout and Ethernet port together | core, Ethernet | 175.4, 171.4 (997fbb2) | 174.7, 151.5 FAIL | 160, 166 |
+| readout | core, Ethernet | 170.2, 197.4 (997fbb2) | 167.3, 195.7 | 160, 166 |
+
+None of the worst paths run through the repaired logic. The right frame clock's worst path
+is the receiver's error counter (2.43 ns of logic on both commits, routing 4.95 ns before and
+6.09 ns now), and the core clock's is the FIFO occupancy check, as before. Five seeds of the
+lane script on commit aec5057, whose lane RTL is that of 075109d, gave means of 111.69, 120.04 and 125.82 MHz against
+111.04, 121.15 and 126.16 MHz for fe19c1e (seeds 1 to 5, left, right and core), so the
+seed-1 drop of the right frame clock lies within the spread between seeds.
+
+The Ethernet clock of the readout and Ethernet pair misses its target. Its worst paths run
+through the protocol engine (`state` to `write_pointer`, `address` and `access_wdata`), which
+the repairs do not touch. Synthesis maps that logic in 6 LUT levels at fe19c1e and in 8 or 9
+after any edit of the port, an edit that changes nothing included (`alive_count != '1`
+written as `~&alive_count` on fe19c1e, 150.1 and 153.5 MHz on seeds 1 and 2). At fe19c1e the
+same pair reached 172.4, 162.6, 162.6 and 168.8 MHz on seeds 1 to 4, already below the target on two.
+The full-size runs meet the Ethernet clock (`runs/full-pnr.md`).
