@@ -77,11 +77,10 @@ crossing    BX counter (0), event counter (0), held commands, BC0   BC0 early an
 core        core strobes of the fast commands and the frame         every table, SRAM contents, core, readout and
             resyncs, the lanes' release schedule and ``in_run``,    release settings, readout counters, FIFO underflow
             the trigger pipeline with its previous-crossing stubs   counts, BX mismatch and valid track counts,
-                                                                    injection and spy buffer contents, the
-            and owners, the L1 pipeline, the L1A queue, the event   derandomizer's pointers and complete events, the
-            being built (rolled back), the readout event number,    SRAM pin registers (a host write whose address has
-            the spy, the injection player (it restarts at crossing  gone out completes), the bridge's synchronizers and
-            0 while ``INJECT_CONTROL`` bit 0 is set), the bridge's  acknowledge
+            and owners, the L1 pipeline, the L1A queue, the event   injection and spy buffer contents, the derandomizer's
+            being built (rolled back), the readout event number,    pointers and complete events, the SRAM pin registers
+            the spy, the injection player (it restarts at crossing  (a host write whose address has gone out completes),
+            0 while ``INJECT_CONTROL`` bit 0 is set), the bridge's  the bridge's synchronizers and acknowledge
             core end (ready low)
 left or     receivers (halted with their lanes down until the next  each receiver's DELAYF tap, lane and side settings,
 right frame RESYNC), the side's frame count, the output lanes       lane counters and output slips, the alignment FIFO

@@ -88,7 +88,7 @@ which mends its bench and changes no RTL. Earlier commits are named where a row 
 |---|---|---|
 | nextpnr meets every clock, hold too, on the committed seed and one other | not met: every clock but the core on seeds 1 to 3, core 106.83 to 113.95 MHz against 120.24, seed 4 stopped in routing at the flow's limit; hold met on every routed seed. The tenth run (2c8e8a1) reached 109.34 to 112.12 MHz on all four seeds | `runs/full-pnr.md` (tenth and eleventh runs) |
 | Latency at most 9 crossings (27 core cycles), identical after every resync, with 270 ns of lane skew | met in simulation: 24.19 to 26.02 core cycles over a sweep of the latest lane across one crossing, commissioned by the host library at every phase, the same after every resync and relock; not shown with routed delays (review case L2) | `runs/long-075109d.md`, `runs/top-pins.md` |
-| Training inside the 128-crossing idle | met at the pins with the IDDR71B model's sampling window active, slowest lane 86.9 of 128 crossings; up to 98.3 in the lane unit test (2c8e8a1) | `runs/long-075109d.md`, `doc/lanes.rst` |
+| Training inside the 128-crossing idle | met at the pins with the IDDR71B model's sampling window active, slowest lane 86.9 of 128 crossings; up to 98.3 in the lane unit test (`make check` at 075109d) | `runs/long-075109d.md`, `doc/lanes.rst` |
 | RTL matches the bit-exact model bit for bit at full rate | met: one million crossings at the core boundary, 0 differ; 0 mismatches at the pins | `runs/long-075109d.md` |
 | Model finds at least 95 % of muons crossing three stations | met: 98.0 % to 100 % over every kind, windows trained on another seed than the events | `runs/long-075109d.md`, `runs/model-efficiency.md` |
 | Readout of 7 crossings around each L1A at 100 kHz | met: 10,000 full events at 99.9 kHz under the trigger rules, all equal to the model, BUSY never high; above 137 kHz BUSY throttles without loss (bench below tf_top) | `runs/long-075109d.md`, `runs/readout-rate.md` |
@@ -128,7 +128,7 @@ CI_DRY_RUN_LINE
    their last runs alone, some on earlier commits, except the Ethernet clock of the readout and
    Ethernet pair (known issue 13, `runs/unit-timing.md`).
 2. **Latency is shown in simulation only.** The pin-level sweep has no routed delays. The
-   routed frame-to-core crossing takes 2.72 to 3.14 ns in the release run against the 1.0 ns
+   routed frame-to-core crossing takes 2.72 to 2.95 ns in the eleventh run against the 1.0 ns
    that the latency plan takes for the FIFO's write-to-read delay (review case L2). Where a
    write lands that much later, the lowest passing release can move up by one core cycle,
    which the sweep's worst phase (26.02 cycles) cannot absorb. A lane that keeps the side of its
@@ -138,8 +138,8 @@ CI_DRY_RUN_LINE
    stamped its setup and hold window from a plain `@(D)` block that Verilator 5.046 runs only
    once, so in every build without line coverage each sample took D. The release's pin-level,
    Ethernet-port and lane unit runs therefore trained the receivers on clean samples, and only
-   its coverage build showed the failures of the receiver's walk. Both are mended after the
-   release (see Status). The training now uses up to 98.3 of the 128 idle crossings in the lane
+   its coverage build showed the failures of the receiver's walk. Both were mended in commit
+   2c8e8a1 (`runs/netlist-and-coverage.md`). The training now uses up to 98.3 of the 128 idle crossings in the lane
    unit test, where the release's walk on clean samples used up to 87, and a false exit from an
    error region is made less likely, not impossible. The bench's calibration of where error
    regions start was fitted while the window did nothing and puts them about 8 taps too high.
