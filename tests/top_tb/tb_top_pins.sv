@@ -863,14 +863,28 @@ module tb_top_pins;
     return word[59 - 7 * candidate -: 7] != '0 || word[38 - candidate] || word[29 - 10 * candidate -: 10] != '0;
   endfunction
 
+  // Every counter cleared by a write between the last word of the old run and the release,
+  // while nothing is counted
+  task automatic clear_counters(input string run_name, output int refused);
+    logic [31:0] rdata;
+    logic [2:0]  status;
+    drain();
+    refused = 0;
+    for (int counter = 0; counter < COUNTERS; counter++) begin
+      host(1'b1, counter_address(counter), 32'h0000_FFFF, rdata, status);
+      if (status != 3'd0) refused++;
+    end
+    if (dut.in_run) $fatal(1, "the counters were cleared after the release of the %s", run_name);
+  endtask
+
   // check 10: INJECT_CONTROL written with 3 while lane data flows, and spy entry c against the
   // model's output word of image crossing c as the core took it
   task automatic spy_checks;
     longint      k;
     int          run_number, first, wrong_frames, wrong, shift, candidates, repeats, high_bits, played;
     int          expected [COUNTERS], refused;
-    logic [31:0] control, low, high, rdata, counts [COUNTERS];
-    logic [2:0]  status, statuses [COUNTERS];
+    logic [31:0] control, low, high, counts [COUNTERS];
+    logic [2:0]  statuses [COUNTERS];
     logic [59:0] spy [IMAGE_CROSSINGS];
     string       detail;
 
@@ -884,15 +898,8 @@ module tb_top_pins;
       for (int lane = 0; lane < LANES; lane++)
         word_override[(runs[run_number].first_idle + 129 + index) * LANES + lane] = EMPTY_WORD;
 
-    // The counters keep what the runs before counted, commissioning included, so every one is
-    // cleared before the release of this run.
-    drain();
-    refused = 0;
-    for (int counter = 0; counter < COUNTERS; counter++) begin
-      host(1'b1, counter_address(counter), 32'h0000_FFFF, rdata, status);
-      if (status != 3'd0) refused++;
-    end
-    if (dut.in_run) $fatal(1, "the counters were cleared after the release of the play run");
+    // The counters keep what the runs before counted, commissioning included.
+    clear_counters("play run", refused);
     wait_until(crossing_time(k + SENDER_LATENCY + 129 + PLAY_START));
     write_register(INJECT_CONTROL_REGISTER, 3);
     wait_crossings(IMAGE_CROSSINGS + 3 * LIMIT_CROSSINGS + 20);
@@ -1120,7 +1127,7 @@ module tb_top_pins;
     longint      k;
     int          run_number, expected [COUNTERS], earlier [COUNTERS], cases [4], wrong, refused, cleared_first;
     logic [31:0] rdata, counts [COUNTERS], kept [COUNTERS], after [COUNTERS];
-    logic [2:0]  status, statuses [COUNTERS], kept_statuses [COUNTERS], after_statuses [COUNTERS];
+    logic [2:0]  statuses [COUNTERS], kept_statuses [COUNTERS], after_statuses [COUNTERS];
     logic [2:0]  unused [3];
     run_t        run;
 
@@ -1131,15 +1138,7 @@ module tb_top_pins;
     word_override.delete();
     craft_counter_run(run);
 
-    // Every counter is cleared by a write between the last word of the old run and the
-    // release, while nothing is counted.
-    drain();
-    refused = 0;
-    for (int counter = 0; counter < COUNTERS; counter++) begin
-      host(1'b1, counter_address(counter), 32'h0000_FFFF, rdata, status);
-      if (status != 3'd0) refused++;
-    end
-    if (dut.in_run) $fatal(1, "the counters were cleared after the release of the counter run");
+    clear_counters("counter run", refused);
     wait_until(crossing_time(k + SENDER_LATENCY + 129 + COUNTER_CROSSINGS));
     drain();
     check_words("11 crafted stubs against the model", run_number, COUNTER_CROSSINGS);
