@@ -81,8 +81,8 @@ none now).
 
 Every figure in the table comes from runs on clean clones of 075109d, made with an empty
 HOME: `make full` (`runs/full-pnr.md`, eleventh run) and the release's long runs
-(`runs/long-075109d.md`), except `make top-test`, whose figures come from commit 7ba6b42,
-which mends its bench and changes no RTL. Earlier commits are named where a row says so.
+(`runs/long-075109d.md`), except `make top-test`, whose figures come from commits 7ba6b42 and
+ecb3510, which mend its bench and change no RTL. Earlier commits are named where a row says so.
 
 | Target | State | Evidence |
 |---|---|---|
@@ -100,7 +100,8 @@ which mends its bench and changes no RTL. Earlier commits are named where a row 
 | Every port has its pin and I/O standard | met, with termination, drive, slew and pulls checked in the bitstream (`make pins`, `make pack` in CI) | `make pins`, `make pack` |
 | Bitstream packs | met: `make full` packed the committed seed's routed result | `runs/full-pnr.md` |
 
-CI_DRY_RUN_LINE
+A clean-clone run of `.ci/run` with an empty HOME passed in 13 min 11 s at commit ecb3510
+and in 12 min 21 s at commit af1ade3; the later commits change only records and documents.
 
 ## Known issues
 

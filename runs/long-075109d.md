@@ -14,12 +14,15 @@ beside the eleventh full-size run (`runs/full-pnr.md`), from 05:08 to 06:01 UTC:
 
 Everything passed but `make top-test`, whose new readout run failed one check (below). After
 the testbench was mended in commit 7ba6b42, which changes no RTL, `make top-test` ran again on
-its own clean clone and passed (06:12 to 06:23 UTC).
+its own clean clone and passed (06:12 to 06:23 UTC). Commit ecb3510 moves the bench's two
+counter-clearing loops into one task, and `make top-test` passed again on a clean clone of it
+(06:56 to 07:05 UTC).
 
 | Run | Commit | Result | Figures |
 |---|---|---|---|
 | `make top-test` | 075109d | 513 passed, 1 failed | latency table as below, slowest training 86.9 of 128 idle crossings |
 | `make top-test` | 7ba6b42 | 514 passed, 0 failed (626 s) | the same latency table and training figure |
+| `make top-test` | ecb3510 | 514 passed, 0 failed | the same latency table and training figure |
 | `make four-state` | 075109d | 2,151 passed, 0 failed | no output pin unknown after reset |
 | `make top-eth` | 075109d | 69 passed, 0 failed (1,232 s) | `led[1]` dark at 2.5 MHz for 30 us, lit 0.72 us after a 25 MHz clock starts, dark 1.89 to 2.12 us after a clock stops |
 | `make core-long` | 075109d | 3,435,572 passed, 0 failed | 1,000,015 crossings, 0 differ, latency 17 core cycles after each of 2,194 resyncs and resets |

@@ -208,4 +208,5 @@ at the seven start edges, 0 mismatches against the model, and a slowest training
 the 128 idle crossings. The latency table equals the release's line for line. At 075109d the
 same run gave 513 passed and 1 failed, the readout run's counter check, which had not
 cleared the counts of the commissioning before it. These runs train with the IDDR71B model's
-sampling window active.
+sampling window active. `make top-test` gave the same results on commit ecb3510, which
+moves the bench's two counter-clearing loops into one task.
