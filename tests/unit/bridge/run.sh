@@ -59,39 +59,37 @@ run() {
 run normal pass "$build/tb_bridge.vvp"
 run short_reset fail "$build/tb_bridge.vvp" +fault_short_reset
 
-# planted fault in a copy of the target end: an access cut by a reset reported as never done
-mkdir -p "$build/interrupted"
-sed 's/status      <= busy ? STATUS_INTERRUPTED : STATUS_IN_RESET;/status      <= STATUS_IN_RESET;/' \
-  rtl/top/tf_bridge_target.sv > "$build/interrupted/tf_bridge_target.sv"
-if cmp -s rtl/top/tf_bridge_target.sv "$build/interrupted/tf_bridge_target.sv"; then
-  echo "FAIL: interrupted_as_in_reset, the fault did not apply"
-  failed=$((failed + 1))
-elif iverilog -g2012 -o "$build/tb_bridge_interrupted.vvp" -s tb_bridge rtl/tf_pkg.sv \
-     "$build/interrupted/tf_bridge_target.sv" rtl/top/tf_bridge.sv rtl/top/tf_domain_reset.sv \
-     tests/unit/bridge/tb_bridge.sv \
-     > "$build/build_interrupted.log" 2>&1; then
-  run interrupted_as_in_reset fail "$build/tb_bridge_interrupted.vvp"
-else
-  echo "FAIL: interrupted_as_in_reset does not build, see $build/build_interrupted.log"
-  failed=$((failed + 1))
-fi
+# a planted fault in a copy of one RTL file, built in place of the original; expect "fail"
+planted() {
+  local name=$1 file=$2 edit=$3
+  local copy="$build/$name/$(basename "$file")" sources=() source
+  mkdir -p "$build/$name"
+  sed "$edit" "$file" > "$copy"
+  if cmp -s "$file" "$copy"; then
+    echo "FAIL: $name, the fault did not apply"
+    failed=$((failed + 1))
+    return
+  fi
+  for source in "${rtl[@]}"; do
+    if [ "$source" = "$file" ]; then sources+=("$copy"); else sources+=("$source"); fi
+  done
+  if iverilog -g2012 -o "$build/tb_bridge_$name.vvp" -s tb_bridge "${sources[@]}" \
+       tests/unit/bridge/tb_bridge.sv > "$build/build_$name.log" 2>&1; then
+    run "$name" fail "$build/tb_bridge_$name.vvp"
+  else
+    echo "FAIL: $name does not build, see $build/build_$name.log"
+    failed=$((failed + 1))
+  fi
+}
 
-# planted fault in a copy of the domain reset: the request only through the synchronizer, so
-# a request pending over a stopped clock is executed when the clock returns
-mkdir -p "$build/plain_capture"
-sed 's/always_ff @(posedge clk or posedge request) begin/always_ff @(posedge clk) begin/' \
-  rtl/top/tf_domain_reset.sv > "$build/plain_capture/tf_domain_reset.sv"
-if cmp -s rtl/top/tf_domain_reset.sv "$build/plain_capture/tf_domain_reset.sv"; then
-  echo "FAIL: plain_capture, the fault did not apply"
-  failed=$((failed + 1))
-elif iverilog -g2012 -o "$build/tb_bridge_plain_capture.vvp" -s tb_bridge rtl/tf_pkg.sv \
-     rtl/top/tf_bridge_target.sv rtl/top/tf_bridge.sv "$build/plain_capture/tf_domain_reset.sv" \
-     tests/unit/bridge/tb_bridge.sv > "$build/build_plain_capture.log" 2>&1; then
-  run plain_capture fail "$build/tb_bridge_plain_capture.vvp"
-else
-  echo "FAIL: plain_capture does not build, see $build/build_plain_capture.log"
-  failed=$((failed + 1))
-fi
+# the target end reports an access cut by a reset as never done
+planted interrupted_as_in_reset rtl/top/tf_bridge_target.sv \
+  's/status      <= busy ? STATUS_INTERRUPTED : STATUS_IN_RESET;/status      <= STATUS_IN_RESET;/'
+
+# the domain reset takes the request only through the synchronizer, so a request pending over
+# a stopped clock is executed when the clock returns
+planted plain_capture rtl/top/tf_domain_reset.sv \
+  's/always_ff @(posedge clk or posedge request) begin/always_ff @(posedge clk) begin/'
 
 echo "bridge: $passed passed, $failed failed"
 [ "$failed" = 0 ]
