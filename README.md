@@ -70,14 +70,14 @@ when a tool is missing. Every output goes under `build/`.
 ## Status
 
 Release 1.0 is commit 6b7adb3 (`runs/release-1.0.md`). The design handed over now is commit
-075109d and the records and documents after it. It carries seven repairs of the release's
-RTL, each with a test that failed before it: a lane is stuck only after four crossings in a
-row without a transition inside the crossing, the Ethernet parser closes its payload between
-frames, a word's frame 2 goes out as data only when its frame 1 did, `led[1]` stays dark at a
-2.5 MHz receive clock, a play start arms the spy for image crossing 0, the core counts BX
-mismatches and valid tracks, and every domain reset is asserted on its own clock, which
-`flow/check_resets.py` checks in the synthesized netlist (6,943 paths on the release's wiring,
-none now).
+075109d with the testbench, record and document commits after it, which change no RTL. It
+carries seven repairs of the release's RTL, each with a test that failed before it: a lane is
+stuck only after four crossings in a row without a transition inside the crossing, the Ethernet
+parser closes its payload between frames, a word's frame 2 goes out as data only when its frame
+1 did, `led[1]` stays dark at a 2.5 MHz receive clock, a play start arms the spy for image
+crossing 0, the core counts BX mismatches and valid tracks, and every domain reset is asserted
+on its own clock, which `flow/check_resets.py` checks in the synthesized netlist (6,943 paths
+on the release's wiring, none now).
 
 Every figure in the table comes from runs on clean clones of 075109d, made with an empty
 HOME: `make full` (`runs/full-pnr.md`, eleventh run) and the release's long runs
@@ -100,8 +100,8 @@ ecb3510, which mend its bench and change no RTL. Earlier commits are named where
 | Every port has its pin and I/O standard | met, with termination, drive, slew and pulls checked in the bitstream (`make pins`, `make pack` in CI) | `make pins`, `make pack` |
 | Bitstream packs | met: `make full` packed the committed seed's routed result | `runs/full-pnr.md` |
 
-A clean-clone run of `.ci/run` with an empty HOME passed in 13 min 11 s at commit ecb3510
-and in 12 min 21 s at commit af1ade3; the later commits change only records and documents.
+A clean-clone run of `.ci/run` with an empty HOME passed in 11 min 34 s at commit adbd482,
+and earlier at ecb3510 and af1ade3; the later commits change only records and documents.
 
 ## Known issues
 
